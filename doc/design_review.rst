@@ -1,0 +1,181 @@
+=============
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it
+step by step: area and pin counts against the floorplan, timing budgets across
+the boundaries, the clock and power plans, and the design's own hazards. Each
+row below is a fault that such a case showed, with the fix now in the
+specification and the test or run that covers it. Rows DR-1 to DR-11 are the
+findings of the review, H-1 and H-2 the hazards it left to the specification,
+and C-1 to C-5 the cases found on a second reading of the plan. No
+requirement was eased.
+
+Severity is high for a fault that corrupts data or coherence or misses a
+requirement outright, and medium for one that takes away margin or gives a
+wrong figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Writes alternate between two slices. With two ingress credits per
+       slice and a credit loop of 9 to 10 cycles, each slice takes two lines
+       per loop, which is 400 to 570 lines per 1,000 cycles against 1,000. A
+       rotation over all eight slices hides it.
+     - high
+     - One credit per free write-buffer entry (32) and per free tracker slot.
+       The top paces each slice to one line every two cycles. Completions and
+       invalidates also run on credits.
+     - ``test=rotate``, ``test=workload``
+   * - DR-2
+     - The flip ended when the top's register took the invalidate. With
+       ``inv_ready`` low from cycle 8 to 40, the write completed near cycle 17
+       while the device cache still returned the old line.
+     - high
+     - The flip commits only once the device cache has answered, which is now
+       ``inv_ack`` (C-3).
+     - ``test=backpressure``, ``test=flip``
+   * - DR-3
+     - A read held by a flip was released at the commit, while the write to
+       its line still waited in the buffer or behind a low ``mc_wr_ready``.
+       The controller orders reads only behind writes it has accepted, so the
+       device cached the old line, and the page was never invalidated again.
+     - high
+     - Held reads are issued only after the memory controller has accepted
+       every line of the page that waited on the flip, and they are marked
+       uncached.
+     - ``test=backpressure``, the protocol models (make model)
+   * - DR-4
+     - Counted by register outputs, the ingress to invalidate table put
+       ``inv_valid`` at the pin in cycle 9, and placing top registers in each
+       slice's column added two more (11 against 10). One hop was 289 um
+       against the planned 260.
+     - high
+     - The table counts register outputs, with one fan-out and one merge
+       register per column pair. ``inv_valid`` is at the pin in cycle 7.
+     - ``test=latency``, placed timing of the slice and top
+   * - DR-5
+     - The drain selects an entry in cycle c while a write to the same line,
+       still seeing the entry as waiting, merges into it. Reads and writes of
+       the same rows then overlap, memory gets old or mixed data, and the
+       merged write is completed.
+     - high
+     - An entry the drain selects counts as draining for a match in that
+       cycle. An entry is not drainable until both rows of its last write are
+       in.
+     - ``test=merge``, the protocol models (make model)
+   * - DR-6
+     - A control reset under traffic returned the slices' enables and bias
+       bases to their reset values. With a base of 0 a miss reads host data
+       as bias bits, so a device-biased page drains without an invalidate.
+     - high
+     - Each slice keeps ``clk_core`` copies of its configuration, reset by
+       the core reset and loaded only by an apply.
+     - ``test=reset_ctrl``
+   * - DR-7
+     - After a core reset alone the bias cache, whose valid bits live in the
+       SRAM, still held a page as host-biased before its invalidate was done.
+       Refills and reads outstanding at the reset were answered after it, onto
+       reused ids.
+     - high
+     - The flip commits only on the device cache's answer. Both ways are
+       cleared after a core reset before any credit returns. The memory
+       controllers and the device cache share the core reset.
+     - ``test=reset_core``
+   * - DR-8
+     - Status counters on ``clk_ctrl`` missed one-cycle ``clk_core`` events. A
+       slice at full rate pulses always in the same phase, so its counter
+       read the full count or zero.
+     - medium
+     - Events are counted in ``clk_core``, and the registers read a copy
+       taken at a ``clk_ctrl`` edge.
+     - ``test=registers``
+   * - DR-9
+     - The first outline of 118.8 x 91.8 um was at 51.7% before scan flops
+       (409 um2), SRAM hold buffers (261 um2) and the 8% to 24% growth to a
+       routed block, which take it to 58% to 64%.
+     - high
+     - Outline 129.6 x 102.6 um for about 4,600 um2 of routed cells, die
+       583.2 x 286.2 um. The outline is set again from the first routed
+       slice.
+     - placed timing of the slice and top, with the utilization of the placed
+       slice
+   * - DR-10
+     - With one central fan-out, the spine at x = 200 um carried the ingress
+       to the centre (569), its fan-out back west (566), the pass-through
+       (560) and about 450 other wires, against about 1,918 usable tracks.
+     - medium
+     - One fan-out register per column pair, the pass-through on M6 over a
+       slice row, and the spine height taken from a track count.
+     - global route of the top
+   * - DR-11
+     - The slices draw about 2 W/mm2, and most of the drop is in the top's M9
+       and M8. By estimate the top drops about 1.7% with bumps 50 um apart,
+       beyond the 1.4% that the earlier split gave it.
+     - medium
+     - 0.4% inside a slice and 1.6% at the top, with bumps at a 40 um pitch
+       for each rail.
+     - sign-off ir check
+   * - H-1
+     - A bias-table word with an uncorrectable error arrives on a refill.
+       Any bias taken for its 32 pages can be wrong, and a later flip
+       rewrites the whole word.
+     - high
+     - The block is installed with all pages device-biased and counted. An
+       extra flip is harmless and writes the word back with good check bits.
+     - ``test=refill``
+   * - H-2
+     - A refill of a block whose flipped table word is still in the drain
+       reads the old word and installs the old bias.
+     - high
+     - The refill waits until the memory controller has accepted the table
+       write.
+     - ``test=refill``, the protocol models (make model)
+   * - C-1
+     - A device read reaches its slice just after a flip of its page has
+       committed. Issued as cacheable, it installs a line of a host-biased
+       page, which is never invalidated again.
+     - high
+     - Every device read is looked up before it is issued. It is uncached on
+       a host-biased page and held while the page is under flip.
+     - ``test=flip``, ``test=random``
+   * - C-2
+     - A device read's completion frees its tracker slot while the data is
+       still on its way to the device cache. The flip then sends its
+       invalidate, which can reach the device cache ahead of the fill.
+     - high
+     - An integrator rule: the completion of a device read comes only after
+       the device cache has installed the data.
+     - ``test=flip``, the protocol models (make model)
+   * - C-3
+     - The pin handshake of a page invalidate only means that the device
+       cache has taken it. Lines of the page can still hit while it is being
+       worked off, after the flip has committed and the write has drained.
+     - high
+     - A new input ``inv_ack`` reports that no line of the page can hit, and
+       ``inv_done`` to the slice follows it.
+     - ``test=backpressure``, ``test=flip``
+   * - C-4
+     - An apply with a new bias base left cache entries read from the old
+       table, which then gave wrong bias. An enabled slice under traffic was
+       never empty, so it could not be disabled.
+     - high
+     - An apply that enables clears both ways before the slice is ready. A
+       disable is taken at any time.
+     - ``test=registers``
+   * - C-5
+     - A reset synchronizer that asserts asynchronously drives flops that use
+       a synchronous reset at any point in the cycle. Part of a slice's live
+       configuration can then reset and part not.
+     - high
+     - Assertion is synchronized as well as release, so every flop sees a
+       timed synchronous reset.
+     - ``test=reset_core``, ``test=reset_ctrl``, ``test=reset_sens``, placed
+       timing of the slice and top
