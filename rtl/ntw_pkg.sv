@@ -2,7 +2,9 @@
 package ntw_pkg;
 
   // Slice sizing
-  localparam int TRACKER_DEPTH = 32;
+  // The tracker depth is set to 16, the value of the accepted range that comes
+  // nearest the planned 25,000 cells a slice at the first synthesis.
+  localparam int TRACKER_DEPTH = 16;
   localparam int MERGE_ENTRIES = 32;
   localparam int TAGS_PER_ENTRY = 4;
 
