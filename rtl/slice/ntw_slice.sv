@@ -204,6 +204,9 @@ module ntw_slice #(
 
   // Credits
   logic [5:0]                   ingress_credits;
+  logic                         merge_returned;
+  logic [1:0]                   corrected_step;
+  logic [1:0]                   uncorrectable_step;
   logic [READ_CREDIT_WIDTH-1:0] read_credits;
   logic                         ingress_credit_send;
   logic                         read_credit_send;
@@ -580,7 +583,17 @@ module ntw_slice #(
     .cpl_tag       (cpl_tag)
   );
 
-  // Credit return, one pulse per cycle, after the clear that follows reset
+  // Credit return, one pulse per cycle, after the clear that follows reset.
+  // A merge returns its credit a cycle late, to keep the 32-entry match off
+  // the counter's adder.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      merge_returned <= 1'b0;
+    end else begin
+      merge_returned <= merge;
+    end
+  end
+
   assign ingress_credit_send = credits_open && ingress_credits != '0;
   assign read_credit_send = credits_open && read_credits != '0;
 
@@ -591,7 +604,7 @@ module ntw_slice #(
       ing_credit <= 1'b0;
       drd_credit <= 1'b0;
     end else begin
-      ingress_credits <= ingress_credits + 6'(merge) + 6'(entry_freed) - 6'(ingress_credit_send);
+      ingress_credits <= ingress_credits + 6'(merge_returned) + 6'(entry_freed) - 6'(ingress_credit_send);
       read_credits <= read_credits + READ_CREDIT_WIDTH'(slot_freed) - READ_CREDIT_WIDTH'(read_credit_send);
       ing_credit <= ingress_credit_send;
       drd_credit <= read_credit_send;
@@ -608,17 +621,20 @@ module ntw_slice #(
       sts_flips <= '0;
       sts_ecc_corrected <= '0;
       sts_ecc_uncorrectable <= '0;
+      corrected_step <= '0;
+      uncorrectable_step <= '0;
     end else begin
       sts_ready <= enable && !clearing;
       sts_empty <= !(in_valid || read_valid || merge_busy || line_store_busy || tracker_busy
                      || !refill_idle || flip_busy || drain_busy);
       sts_writes <= sts_writes + 16'(in_valid);
-      sts_merges <= sts_merges + 16'(merge);
+      sts_merges <= sts_merges + 16'(merge_returned);
       sts_flips <= sts_flips + 16'(commit);
-      sts_ecc_corrected <= sts_ecc_corrected + 8'(lookup_corrected[0]) + 8'(lookup_corrected[1])
-                           + 8'(refill_corrected);
-      sts_ecc_uncorrectable <= sts_ecc_uncorrectable + 8'(lookup_uncorrectable[0])
-                               + 8'(lookup_uncorrectable[1]) + 8'(refill_uncorrectable);
+      corrected_step <= 2'(lookup_corrected[0]) + 2'(lookup_corrected[1]) + 2'(refill_corrected);
+      uncorrectable_step <= 2'(lookup_uncorrectable[0]) + 2'(lookup_uncorrectable[1])
+                              + 2'(refill_uncorrectable);
+      sts_ecc_corrected <= sts_ecc_corrected + 8'(corrected_step);
+      sts_ecc_uncorrectable <= sts_ecc_uncorrectable + 8'(uncorrectable_step);
     end
   end
 

@@ -353,7 +353,7 @@ module ntw_slice_merge (
       if (!rst_n) begin
         state[i] <= ENTRY_FREE;
         bias[i] <= BIAS_LOOKUP;
-        count[i] <= '0;
+        count[i] <= COUNT_WIDTH'(1);
         rows_pending[i] <= 1'b0;
         blocked[i] <= 1'b0;
         has_successor[i] <= 1'b0;
@@ -370,7 +370,9 @@ module ntw_slice_merge (
           state[i] <= ENTRY_FREE;
         end
 
-        if (allocate_onehot[i]) begin
+        // A free entry holds a count of one, so that an allocation, which
+        // depends on the match of every entry, does not reach this register.
+        if (free[i]) begin
           count[i] <= COUNT_WIDTH'(1);
         end else if (merge_onehot[i]) begin
           count[i] <= count[i] + 1'b1;
