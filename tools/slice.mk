@@ -1,0 +1,131 @@
+# Slice synthesis and flow targets: gatesyn synthesizes, laypnr places and routes.
+# Include from the project's Makefile, or run as make -f tools/slice.mk TARGET.
+
+ifeq ($(PROJECT_ROOT),)
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+endif
+
+# Tools
+FLOW_HOME   ?= /opt/orfs/flow
+GATESYN     ?= gatesyn
+LAYPNR      ?= /usr/local/bin/laypnr
+OPENROAD    ?= openroad
+NUM_CORES   ?= 4
+ASAP7_DIR   ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES
+
+# Slice build
+SLICE_CONFIG  = $(PROJECT_ROOT)/flow/ntw_slice/config.mk
+SLICE_WORK   ?= $(PROJECT_ROOT)/build/ntw_slice
+SLICE_SDC    ?= $(PROJECT_ROOT)/constraints/ntw_slice.sdc
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/ntw_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/ntw_slice/base
+SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/ntw_slice/base
+SLICE_NETLIST = $(SLICE_RESULTS)/1_2_yosys.v
+SLICE_NETLIST_SDC = $(SLICE_RESULTS)/1_2_yosys.sdc
+
+# Sources, in dependency order: package, library wrappers, slice units
+SLICE_RTL ?= $(PROJECT_ROOT)/rtl/ntw_pkg.sv \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+             $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+
+# Libraries for synthesis: slow corner, flavours LVT then RVT, macros last
+SYNTH_VT ?= L R
+SYNTH_LIBERTY = $(foreach vt,$(SYNTH_VT), \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+    $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz)
+SYNTH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(SYNTH_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SLICE_MACRO_LIBERTY = $(ASAP7_DIR)/lib/NLDM/fakeram_256x64.lib \
+                      $(ASAP7_DIR)/lib/NLDM/fakeregfile_64x64.lib
+SLICE_MACRO_LEF = $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+                  $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+
+# Flow: laypnr runs every stage; the -o options keep make from redoing synthesis.
+SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
+    WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+    -o $(SLICE_NETLIST) -o $(SLICE_NETLIST_SDC)
+
+SLICE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+               3_1_place_gp_skip_io 3_3_place_gp
+
+.PHONY: slice-synth slice-floorplan slice-place slice-def slice-check slice-check-broken slice-picture slice-clean
+
+slice-synth: $(SLICE_NETLIST) $(SLICE_NETLIST_SDC)
+
+# A new netlist drops every later stage, since the flow is told (-o) not to look at its date.
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
+	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
+	printf '%s\n' $(SLICE_RTL) > $(SLICE_REPORTS)/synth_sources.txt
+	SYNTH_RTL_LIST=$(SLICE_REPORTS)/synth_sources.txt \
+	SYNTH_LIBERTY="$(SYNTH_LIBERTY)" \
+	SYNTH_MACRO_LIBERTY="$(SLICE_MACRO_LIBERTY)" \
+	SYNTH_LEF="$(SYNTH_LEF) $(SLICE_MACRO_LEF)" \
+	SYNTH_RC=$(ASAP7_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" \
+	SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
+	SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_NETLIST=$@ \
+	SYNTH_REPORTS=$(SLICE_REPORTS) \
+	$(GATESYN) --run-record $(SLICE_REPORTS)/synth_run.json \
+	    $(PROJECT_ROOT)/tools/synth.tcl ntw_slice > $(SLICE_LOGS)/1_2_synth.log 2>&1 \
+	    || { tail -40 $(SLICE_LOGS)/1_2_synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(SLICE_LOGS)/1_2_synth.log || true
+
+$(SLICE_NETLIST_SDC): $(SLICE_SDC) $(SLICE_NETLIST)
+	cp $(SLICE_SDC) $@
+
+slice-floorplan: slice-synth
+	$(SLICE_FLOW) $(SLICE_RESULTS)/2_floorplan.odb
+
+slice-place: slice-synth
+	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
+	$(MAKE) -f $(PROJECT_ROOT)/tools/slice.mk slice-def slice-check
+
+# A DEF beside each saved database, since other tools cannot read laypnr's .odb
+slice-def:
+	for stage in $(SLICE_STAGES); do \
+	    test -f $(SLICE_RESULTS)/$$stage.odb || continue; \
+	    printf 'read_db %s\nwrite_def %s\n' $(SLICE_RESULTS)/$$stage.odb $(SLICE_RESULTS)/$$stage.def \
+	        > $(SLICE_WORK)/write_def.tcl; \
+	    $(LAYPNR) -exit $(SLICE_WORK)/write_def.tcl > $(SLICE_LOGS)/$$stage.def.log 2>&1 || exit 1; \
+	done
+
+# Both checks run, so that one report shows every fault.
+slice-check:
+	status=0; \
+	$(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=3_9_check_placed \
+	    || status=1; \
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+	    --def $(SLICE_RESULTS)/3_3_place_gp.def --report $(SLICE_REPORTS)/3_9_check_floorplan.txt \
+	    || status=1; \
+	exit $$status
+
+# The floorplan check must fail on a copy with one fault put in, for each kind.
+slice-check-broken:
+	for kind in orientation pin-side chain; do \
+	    if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+	        --def $(SLICE_RESULTS)/3_3_place_gp.def --break $$kind; then \
+	        echo "check_floorplan passed a copy broken by $$kind"; exit 1; \
+	    fi; \
+	done
+
+# Picture of the placed slice (openroad draws it; laypnr draws none)
+slice-picture:
+	printf '%s\n' \
+	    'read_lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef' \
+	    $(foreach lef,$(wildcard $(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(SLICE_MACRO_LEF),'read_lef $(lef)') \
+	    'read_def $(SLICE_RESULTS)/3_3_place_gp.def' \
+	    'save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(SLICE_REPORTS)/3_3_place_gp.png' \
+	    > $(SLICE_WORK)/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(SLICE_WORK)/picture.tcl > $(SLICE_LOGS)/picture.log 2>&1
+
+slice-clean:
+	rm -rf $(SLICE_WORK)
