@@ -1,0 +1,263 @@
+# Scan chains by location, chain c from scan_in[c] to scan_out[c]
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAIN_COUNT)
+set enable_port scan_en
+if {[info exists ::env(SCAN_ENABLE_PORT)]} {
+    set enable_port $::env(SCAN_ENABLE_PORT)
+}
+
+# First global placement
+# The pins are placed by the floorplan, so the flow skips this placement; chains are
+# ordered by where the cells land, so we place them here without timing.
+set placed 0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+        incr cells
+        if {[$inst isPlaced]} {
+            incr placed
+        }
+    }
+}
+if {$placed < $cells / 2} {
+    global_placement -density [place_density_with_lb_addon] \
+        -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+        -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Drivers and loads through buffers and inverters
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
+}
+proc driver_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [list port [[lindex [$net getBTerms] 0] getName]]
+        }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "NULL"} {
+            return {none}
+        }
+        set inst [$driver getInst]
+        if {![is_repeater $inst]} {
+            return [list inst $inst]
+        }
+        set net [[$inst getFirstInput] getNet]
+    }
+    return {none}
+}
+proc data_loads {iterm} {
+    set found {}
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]]} {
+            lappend found port
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[is_repeater $inst]} {
+                lappend nets [[$inst getFirstOutput] getNet]
+            } else {
+                lappend found $load
+            }
+        }
+    }
+    return $found
+}
+proc clock_net {inst} {
+    set source [driver_source [$inst findITerm CLK]]
+    lindex $source 1
+}
+
+# Scan flops
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+if {[llength $flops] < $chain_count} {
+    utl::error FLW 941 "scan_stitch.tcl: [llength $flops] scan flops for $chain_count chains"
+}
+
+# Synchronizer first stages
+# A chain must not end on one, or its unsettled value would reach a port. A flop
+# counts as one if its data comes from a port, a macro or a flop on another clock
+# net, and its output goes to the data pin of exactly one flop; extra matches only
+# move a chain's last flop.
+set first_stages {}
+foreach flop $flops {
+    set source [driver_source [$flop findITerm D]]
+    set from_outside 0
+    if {[lindex $source 0] eq "port"} {
+        set from_outside 1
+    } elseif {[lindex $source 0] eq "inst"} {
+        set driver [lindex $source 1]
+        if {[[$driver getMaster] getType] eq "BLOCK"} {
+            set from_outside 1
+        } elseif {[regexp {^SDF[HL]} [[$driver getMaster] getName]]
+                  && [clock_net $driver] ne [clock_net $flop]} {
+            set from_outside 1
+        }
+    }
+    if {!$from_outside} {
+        continue
+    }
+    set loads [data_loads [$flop findITerm QN]]
+    if {[llength $loads] == 1 && [lindex $loads 0] ne "port"
+        && [[lindex $loads 0] getMTerm] ne "NULL"
+        && [[[lindex $loads 0] getMTerm] getName] eq "D"
+        && [regexp {^SDF[HL]} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        lappend first_stages [$flop getName]
+    }
+}
+puts "scan_stitch: [llength $first_stages] flops count as synchronizer first stages"
+
+# Chains by stripes
+# The flops are cut into stripes of equal count from west to east. Each chain runs
+# down the west half of its stripe and back up the east half, so both of its ends
+# are near the inner edge, where the scan pins are.
+set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [centre $flop] 0]}]]
+set total [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set stripe [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
+    set half [expr {[llength $stripe] / 2}]
+    set down [lsort -integer -decreasing -index 1 \
+        [lmap flop [lrange $stripe 0 [expr {$half - 1}]] {list $flop [lindex [centre $flop] 1]}]]
+    set up [lsort -integer -increasing -index 1 \
+        [lmap flop [lrange $stripe $half end] {list $flop [lindex [centre $flop] 1]}]]
+    set order [lmap entry [concat $down $up] {lindex $entry 0}]
+
+    # Falling-edge flops shift first, so that no rising-edge flop passes a bit on
+    # to one that takes it in the same cycle.
+    set falling [lmap flop $order {expr {[regexp {^SDFL} [[$flop getMaster] getName]] ? $flop : [continue]}}]
+    set rising [lmap flop $order {expr {[regexp {^SDFH} [[$flop getMaster] getName]] ? $flop : [continue]}}]
+    set order [concat $falling $rising]
+
+    set end [expr {[llength $order] - 1}]
+    if {[[lindex $order $end] getName] in $first_stages} {
+        for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $order $other]
+            if {[$candidate getName] ni $first_stages
+                && [[$candidate getMaster] getName] eq [[[lindex $order $end] getMaster] getName]} {
+                break
+            }
+        }
+        if {$other < 0} {
+            utl::error FLW 942 "scan_stitch.tcl: chain $chain can only end on a synchronizer first stage"
+        }
+        set moved [lindex $order $end]
+        lset order $end [lindex $order $other]
+        lset order $other $moved
+    }
+    lappend chains $order
+}
+
+# Chains to pins in the order of their scan_in pins from west to east
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 943 "scan_stitch.tcl: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+proc output_net {block inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+set pin_order {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+        utl::error FLW 944 "scan_stitch.tcl: no placed port scan_in\[$chain\]"
+    }
+    lappend pin_order [list $chain [[[lindex [$bterm getBPins] 0] getBBox] xMin]]
+}
+set pin_order [lsort -integer -index 1 $pin_order]
+
+set report {}
+foreach stripe_chains $chains entry $pin_order {
+    set chain [lindex $entry 0]
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach flop $stripe_chains {
+        set si [$flop findITerm SI]
+        if {[$si getNet] ne "NULL"} {
+            $si disconnect
+        }
+        $si connect $previous
+        set previous [output_net $block $flop]
+    }
+
+    # The RTL ties scan_out low; the tie cell goes once the port leaves its net.
+    set out_bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$out_bterm eq "NULL"} {
+        utl::error FLW 945 "scan_stitch.tcl: no port scan_out\[$chain\]"
+    }
+    set old_net [$out_bterm getNet]
+    if {$old_net ne "NULL"} {
+        $out_bterm disconnect
+        set loads [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {![llength $loads] && ![llength [$old_net getBTerms]]} {
+            foreach iterm [$old_net getITerms] {
+                if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+                    odb::dbInst_destroy [$iterm getInst]
+                }
+            }
+            odb::dbNet_destroy $old_net
+        }
+    }
+    $out_bterm connect $previous
+    lappend report [format "chain %d: %d flops, %s to %s" $chain [llength $stripe_chains] \
+        [[lindex $stripe_chains 0] getName] [[lindex $stripe_chains end] getName]]
+}
+
+# Every scan flop has its shift input and enable.
+set open {}
+foreach flop $flops {
+    foreach pin {SI SE} {
+        if {[[$flop findITerm $pin] getNet] eq "NULL"} {
+            lappend open "[$flop getName]/$pin"
+        }
+    }
+}
+if {[llength $open]} {
+    utl::error FLW 946 "scan_stitch.tcl: [llength $open] scan pins open: [lrange $open 0 9]"
+}
+
+set report_file [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report_file [join $report "\n"]
+close $report_file
+puts "scan_stitch: [join $report "\nscan_stitch: "]"

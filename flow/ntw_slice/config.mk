@@ -1,0 +1,72 @@
+# Write-buffer slice, one hardened partition placed eight times
+
+ifeq ($(PROJECT_ROOT),)
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+endif
+export PROJECT_ROOT
+
+export DESIGN_NAME     = ntw_slice
+export DESIGN_NICKNAME = ntw_slice
+export PLATFORM        = asap7
+
+export WORK_HOME    ?= $(PROJECT_ROOT)/build/ntw_slice
+export FLOW_VARIANT ?= base
+
+# Libraries
+# Flops and clock buffers take the first flavour. The synthesis script reads the
+# slow corner of the first two only, and repair may add SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# The SRAM views have one corner only, so both corners read the same one.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file, so override keeps its list
+# together with the two Q-output flops, which have no scan twin. SDF* is freed
+# because scan flops come only from our own swap and may then be resized.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# Synthesis
+# The netlist comes from the project's own synthesis step into RESULTS_DIR.
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_slice.sdc
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ntw_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+
+# Floorplan
+# Outline set from the first placed slice (59.5% in the first estimate of
+# 129.6 x 102.6 um), on the site grid of 0.054 by 0.27 um. It leaves about 12%
+# of cell growth to routing before the planned 52%.
+export DIE_AREA  = 0 0 145.8 115.02
+export CORE_AREA = 0 0 145.8 115.02
+export SLICE_ASPECT_LIMIT = 1.3
+
+export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/ntw_slice/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/ntw_slice/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(PROJECT_ROOT)/flow/ntw_slice/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+# Placement
+export PLACE_DENSITY          = 0.58
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan
+export SCAN_CHAIN_COUNT = 8
+
+# Hooks
+export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
