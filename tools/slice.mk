@@ -129,3 +129,14 @@ slice-picture:
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
+
+# Abstract and timing views of the placed slice for the top, one corner a session
+SLICE_VIEW_STAGE ?= 3_3_place_gp
+slice-views:
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_RESULTS)/views.sdc
+	for corner in slow fast; do \
+	    $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
+	        RUN_LOG_NAME_STEM=3_9_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_RESULTS) \
+	        VIEW_DATABASE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=$(SLICE_RESULTS)/views.sdc \
+	        || exit 1; \
+	done
