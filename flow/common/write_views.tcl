@@ -1,0 +1,24 @@
+# Abstract and timing view of a placed or routed partition, one corner a session
+#
+# With several corners loaded the fast view takes the slow clock-to-output,
+# which hides hold misses at the top, so each corner runs alone.
+
+set corner $::env(VIEW_CORNER)
+set out_dir $::env(VIEW_DIR)
+
+read_db $::env(VIEW_DATABASE)
+set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+foreach lib $libs {
+    read_liberty $lib
+}
+
+# The SDC has no set_driving_cell, since a driver in the view would count the
+# port's driving cell into every arc.
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/ntw_slice.lef
+}
+write_timing_model -library_name ntw_slice_$corner $out_dir/ntw_slice_$corner.lib

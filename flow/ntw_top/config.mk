@@ -1,0 +1,62 @@
+# Flow settings of the top, ntw_top
+
+# Design
+export DESIGN_NAME = ntw_top
+export PLATFORM = asap7
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/ntw_top
+export WORK_HOME ?= $(PROJECT_ROOT)/build/ntw_top
+
+# Slice views
+# The slice's own build writes its abstract, one Liberty view a corner and its GDS.
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ntw_slice/results/asap7/ntw_slice/base
+
+# Sensor views
+export SENSOR_VIEWS = $(PROJECT_ROOT)/views
+
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ntw_slice.lef $(SENSOR_VIEWS)/thermal_sensor.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ntw_slice_slow.lib $(SENSOR_VIEWS)/thermal_sensor_ss.lib
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
+# The sensor is a black box with no layout of its own.
+export GDS_ALLOW_EMPTY = thermal_sensor
+
+# Libraries
+# Flops and clock buffers take the first flavour. Synthesis reads the first two,
+# and repair may add SLVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# The platform assigns DONT_USE_CELLS after this file, so override keeps the two
+# Q-output flops out, which have no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ntw_slice_slow.lib $(SENSOR_VIEWS)/thermal_sensor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ntw_slice_fast.lib $(SENSOR_VIEWS)/thermal_sensor_ff.lib
+
+# Synthesis
+# The netlist comes from the project's own synthesis step.
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_top.sdc
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/ntw_top.v
+
+# Floorplan
+export DIE_AREA = 0 0 648.0 311.04
+export CORE_AREA = 0 0 648.0 311.04
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Placement
+# The top's own cells fill only a few percent of the rows, so a low target
+# keeps the column-pair and port registers from piling up beside the slices.
+export PLACE_DENSITY = 0.45
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,73 @@
+# Power grid of ntw_top: M8 and M9 from bumps, down through M7 and M6 to the slices
+
+source [file join [file dirname [info script]] bumps.tcl]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -pin_pattern {^VDDA$} -power
+add_global_connection -net VSSA -pin_pattern {^VSSA$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {VDDA VSSA}
+
+# Strap pattern from the bumps
+# M8 and M9 straps are 1.6 um wide with each rail every 8 um, VSS 4 um from VDD,
+# so that every bump site lies on the middle of a strap of its own rail.
+set top_width 1.6
+set top_pitch 8.0
+lassign $::bump_origin bump_x bump_y
+set m9_offset [expr {fmod($bump_x, $top_pitch) - $top_width / 2.0}]
+set m8_offset [expr {fmod($bump_y, $top_pitch) - $top_width / 2.0}]
+set top_spacing [expr {$top_pitch / 2.0 - $top_width}]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m8_offset -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $m9_offset -nets {VDD VSS}
+
+# Vias
+# pdngen's own via arrays above M6 break the cut spacing of the deck, so the
+# M6-M7 and M8-M9 connections get a cut pitch of their own.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices
+# Each slice's M5 straps take vias from the top's M6 straps that cross it.
+define_pdn_grid -macro -name slices -cells ntw_slice -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid slices -layers {M5 M6}
+
+# Sensor
+# The sensor brings VDDA and VSSA as M8 bars. Straps of its own on M9, in the core
+# grid's pattern, take them to the two bumps over it and never meet VDD or VSS.
+set sensor {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "thermal_sensor"} {
+        lappend sensor $inst
+    }
+}
+if {[llength $sensor] != 1} {
+    utl::error FLW 20 "expected one thermal_sensor, found [llength $sensor]"
+}
+set sensor_box [[lindex $sensor 0] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set sensor_x [expr {double([$sensor_box xMin]) / $dbu}]
+set sensor_m9_offset [expr {fmod(fmod($m9_offset - $sensor_x, $top_pitch) + $top_pitch, $top_pitch)}]
+define_pdn_grid -macro -name sensor -cells thermal_sensor -voltage_domains CORE -grid_over_boundary -halo {0 0 0 0} -pins {M9}
+add_pdn_stripe -grid sensor -layer M9 -width $top_width -spacing $top_spacing -pitch $top_pitch -offset $sensor_m9_offset -nets {VDDA VSSA}
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
+
+# Layer resistance
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). The setting holds only for this step's session.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
