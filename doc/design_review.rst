@@ -102,9 +102,11 @@ wrong figure.
        (409 um2), SRAM hold buffers (261 um2) and the 8% to 24% growth to a
        routed block, which take it to 58% to 64%.
      - high
-     - Outline 129.6 x 102.6 um for about 4,600 um2 of routed cells, die
-       583.2 x 286.2 um. The outline is set again from the first routed
-       slice.
+     - Outline 129.6 x 102.6 um for about 4,600 um2 of routed cells, set
+       again from placement. The first placed slice filled 59.5% of it
+       (8,308 registers, 5,571 um2 of cells), so the outline is now
+       145.8 x 115.02 um at 47.1% placed and the die 648.0 x 311.04 um. It is
+       set again from the first routed slice.
      - placed timing of the slice and top, with the utilization of the placed
        slice
    * - DR-10

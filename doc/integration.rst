@@ -4,7 +4,7 @@ Integration notes
 
 The non-temporal write path is delivered as one hard block, ``ntw_top``, which
 contains eight placements of the hardened slice ``ntw_slice`` and the thermal
-and droop sensor. It is about 583.2 x 286.2 um (first estimate), with its
+and droop sensor. It is 648.0 x 311.04 um, with its
 signal pins on all four edges and its supply on M9. These notes list what the
 chip must provide and what it receives.
 
@@ -119,7 +119,7 @@ VDD and VSS. The chip must provide these two bumps and keep the supply clean.
 The static drop on VDDA and VSSA is held to 1.6% inside the top, like the core
 rails.
 
-The sensor sits in the spine at about x = 361.6 um, y = 143.1 um from the
+The sensor sits in the spine at x = 401.8 um, y = 155.52 um from the
 block's lower left corner. Inside the block no cell lies within 10 um of it
 and no signal wire crosses it below M8. Chip-level wiring must not cross the
 block there either.

@@ -28,7 +28,7 @@ analog team's thermal and droop sensor at the chip's hot spot.
    * - ``ntw_slice``
      - hardened partition
      - ``u_slice0`` to ``u_slice7``
-     - 25,000 each (tracker depth 32)
+     - 25,000 each
      - M1 to M5
    * - ``ntw_top``
      - top
@@ -37,7 +37,10 @@ analog team's thermal and droop sensor at the chip's hot spot.
      - M1 to M7, with M8 and M9 for power
 
 The slice takes no parameter override at the top. Its one sizing parameter is
-``TRACKER_DEPTH``, which is 32 and may lie anywhere from 16 to 48. The shared
+``TRACKER_DEPTH``, which may lie anywhere from 16 to 48. It is set to 16, the
+value that comes nearest the planned 25,000 cells: the first synthesis at the
+slow corner gave 28,114 cells a slice at 16, 31,065 at 32 and 35,098 at 48
+(run S01 in the run records). The shared
 constants are in the package ``ntw_pkg``: 32 merge-buffer entries, 4 tags per
 entry, a completion queue of 4 and an invalidate queue of 2 per slice at the
 top, and the refill read id 127.
@@ -621,8 +624,8 @@ in the spine and in the four margins.
 
    * - Item
      - Size
-   * - slice outline (first estimate)
-     - 129.6 x 102.6 um (2,400 sites by 380 rows), aspect 1.26
+   * - slice outline
+     - 145.8 x 115.02 um (2,700 sites by 426 rows), aspect 1.27
    * - channel between slices
      - 10.8 um (limit 12)
    * - spine
@@ -631,13 +634,13 @@ in the spine and in the four margins.
      - 16.2 um
    * - north and south margins
      - 5.4 um (20 rows)
-   * - die (first estimate)
-     - 583.2 x 286.2 um
+   * - die
+     - 648.0 x 311.04 um
    * - sensor
-     - 30 x 30 um, centre at x = 361.6 um (62% of the width), y = 143.1 um
+     - 30 x 30 um, centre at x = 401.8 um (62% of the width), y = 155.52 um
 
-The die width is 2 x 16.2 + 4 x 129.6 + 3 x 10.8 = 583.2 um, and its height
-is 2 x 5.4 + 2 x 102.6 + 70.2 = 286.2 um. Every figure is a whole number of
+The die width is 2 x 16.2 + 4 x 145.8 + 3 x 10.8 = 648.0 um, and its height
+is 2 x 5.4 + 2 x 115.02 + 70.2 = 311.04 um. Every figure is a whole number of
 rows (0.27 um) and sites (0.054 um).
 
 Slice outline
@@ -675,12 +678,16 @@ and cells over the outline. All cell figures are first estimates.
      - 6,940
      -
 
-At 52% the outline needs 6,940 / 0.52 = 13,350 um2. We take the height as 380
-rows (102.6 um) and the width as 2,400 sites (129.6 um), which gives
-13,297 um2 and 52.2% utilization. That is 52% within the accuracy of the cell
-estimate, and the outline is set again from the first routed slice so that it
-is at 52%. The longer side lies along the spine, because the inner edge
-carries the most pins, and the aspect of 1.26 stays within 1.3.
+At 52% the first estimate needed 6,940 / 0.52 = 13,350 um2, and we started
+from 129.6 x 102.6 um (13,297 um2). The first placement of the slice (run S02
+in the run records) filled 59.5% of it: the RTL has 8,308 registers where the
+estimate counted 5,600, and the placed cells took 5,571 um2. With 2,341 um2 of
+SRAM, 52% then needs 15,200 um2 before routing growth, and with about 12% of
+growth still to come we took 145.8 x 115.02 um (16,770 um2). The slice placed
+at 47.1% in it (run S03), which leaves the growth to routing inside 52%. The
+outline is set again from the first routed slice so that it is at 52%. The
+longer side lies along the spine, because the inner edge carries the most
+pins, and the aspect of 1.27 stays within 1.3.
 
 Inside the slice, the two bias-cache SRAMs stand near the inner edge, beside
 the ingress registers and the address path. The four write-buffer register
@@ -838,8 +845,8 @@ Sensor placement
 ----------------
 
 The sensor (``u_sensor``) stands in the spine at the chip's hot spot, with its
-centre at 62% of the die width from the west (x = 361.6 um, over column 2) and
-in the middle of the spine's height (y = 143.1 um). No cell is placed within 10
+centre at 62% of the die width from the west (x = 401.8 um, over column 2) and
+in the middle of the spine's height (y = 155.52 um). No cell is placed within 10
 um of it, so the keep-out runs from x = 336.6 to 386.6 um and from y = 118.1 to
 168.1 um. That leaves bands of about 10 um above and below for the top's cells.
 Signal routing is blocked over the sensor on M1 to M7, and only M8 and M9 cross

@@ -1,0 +1,62 @@
+# Non-temporal write path: build, checks and sign-off
+#
+# The tool-specific recipes live in the make includes under tools/. build/ may
+# be a link to a cache folder; every stage below reruns when the content of its
+# inputs changes (see scripts/stamp.sh).
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci ci-function ci-flow ci-early model check-lock clean
+
+all: ci
+
+include tools/slice.mk
+include tools/top.mk
+include tools/eqcheck.mk
+-include mk/model.mk
+
+# Checks on every landing
+ci: check-lock ci-function ci-flow ci-early
+
+check-lock:
+	$(SIGNOFF) lock
+
+# Bench of each level on the RTL
+ci-function:
+	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_top_function
+
+# The slice through global placement, its own checks, and equivalence of the
+# placed netlist with the RTL
+ci-flow: slice-place slice-eqcheck
+
+# Constraints and taps of every level before routing
+ci-early: slice-place top-synth
+	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.def --out build/signoff/ci_slice_early
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) --out build/signoff/ci_top_early
+
+clean:
+	rm -rf build/*
+
+# Layout pictures of each level for the repository (doc/images, generated here)
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+    $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_64x64.lef \
+    $(SLICE_RESULTS)/ntw_slice.lef views/thermal_sensor.lef
+SLICE_PICTURE_DEF ?= $(SLICE_RESULTS)/3_3_place_gp.def
+TOP_PICTURE_DEF ?= $(TOP_RESULTS)/3_5_place_dp.odb.def
+
+.PHONY: pictures
+pictures:
+	python3 scripts/def_without_supplies.py $(SLICE_PICTURE_DEF) build/ntw_slice_picture.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_slice_picture.def PICTURE_WIDTH=800 \
+	    PICTURE_FILE=doc/images/ntw_slice.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_slice_picture.log 2>&1
+	python3 scripts/def_without_supplies.py $(TOP_PICTURE_DEF) build/ntw_top_picture.def
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_top_picture.def PICTURE_WIDTH=1200 \
+	    PICTURE_FILE=doc/images/ntw_top.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_top_picture.log 2>&1

@@ -1,0 +1,9 @@
+# Layout picture from a DEF whose supply nets were taken out, so that cells show
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_FILE)
+exit

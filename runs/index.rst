@@ -1,0 +1,62 @@
+====
+Runs
+====
+
+Every run that decided something is listed here, with the stage it reached
+and its figures at the slow corner (setup) and the fast corner (hold). Slack
+before the clock tree is with ideal clocks and wires estimated from placement.
+A dash means the stage does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `S01 <s01_slice_size.rst>`__
+     - 8fbd4f2
+     - slice
+     - synthesis, tracker depth 16, 32 and 48
+     - -6 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 6,836 with SRAMs (depth 16)
+   * - `S02 <s02_slice_first_place.rst>`__
+     - 8fbd4f2
+     - slice
+     - global placement, 129.6 x 102.6 um
+     - -71.6
+     - -1,404.5
+     - -1.3
+     - -
+     - -
+     - 5,571 cells, 59.5%
+   * - `S03 <s03_slice_outline.rst>`__
+     - 733fa32
+     - slice
+     - global placement, 145.8 x 115.02 um
+     - -6.8
+     - -11.8
+     - -2.3
+     - -
+     - -
+     - 5,558 cells, 47.1%
+   * - `T01 <t01_top_first_place.rst>`__
+     - 60a659c
+     - top
+     - detailed placement
+     - -33.5
+     - -48.3
+     - -
+     - -
+     - -
+     - 4,464 cells of its own
