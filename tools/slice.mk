@@ -58,8 +58,21 @@ SLICE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floor
 
 slice-synth: $(SLICE_NETLIST) $(SLICE_NETLIST_SDC)
 
+# Stamps change only with the content of their inputs, so stages redo on content, not dates.
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_FLOW_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(sort $(wildcard $(PROJECT_ROOT)/flow/ntw_slice/*.tcl)) \
+                    $(sort $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
+
+$(SLICE_STAMPS)/synth.sha: FORCE
+	$(PROJECT_ROOT)/scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+
+$(SLICE_STAMPS)/flow.sha: FORCE
+	$(PROJECT_ROOT)/scripts/stamp.sh $@ $(SLICE_FLOW_INPUTS)
+
+FORCE:
+
 # A new netlist drops every later stage, since the flow is told (-o) not to look at its date.
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
+$(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha
 	mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
 	rm -f $(SLICE_RESULTS)/1_synth.* $(SLICE_RESULTS)/[2-6]_*
 	printf '%s\n' $(SLICE_RTL) > $(SLICE_REPORTS)/synth_sources.txt
@@ -79,13 +92,14 @@ $(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
 	    || { tail -40 $(SLICE_LOGS)/1_2_synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SLICE_LOGS)/1_2_synth.log || true
 
-$(SLICE_NETLIST_SDC): $(SLICE_SDC) $(SLICE_NETLIST)
+$(SLICE_NETLIST_SDC): $(SLICE_NETLIST)
 	cp $(SLICE_SDC) $@
 
 slice-floorplan: slice-synth
 	$(SLICE_FLOW) $(SLICE_RESULTS)/2_floorplan.odb
 
-slice-place: slice-synth
+slice-place: slice-synth $(SLICE_STAMPS)/flow.sha
+	if [ $(SLICE_STAMPS)/flow.sha -nt $(SLICE_RESULTS)/2_1_floorplan.odb ]; then rm -f $(SLICE_RESULTS)/[2-6]_*; fi
 	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -f $(PROJECT_ROOT)/tools/slice.mk slice-def slice-check
 
