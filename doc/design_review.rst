@@ -8,7 +8,8 @@ the boundaries, the clock and power plans, and the design's own hazards. Each
 row below is a fault that such a case showed, with the fix now in the
 specification and the test or run that covers it. Rows DR-1 to DR-11 are the
 findings of the review, H-1 and H-2 the hazards it left to the specification,
-and C-1 to C-5 the cases found on a second reading of the plan. No
+C-1 to C-5 the cases found on a second reading of the plan, and M-1 to M-4
+the counterexamples of the protocol models (*Protocol models*). No
 requirement was eased.
 
 Severity is high for a fault that corrupts data or coherence or misses a
@@ -130,9 +131,12 @@ wrong figure.
        Any bias taken for its 32 pages can be wrong, and a later flip
        rewrites the whole word.
      - high
-     - The block is installed with all pages device-biased and counted. An
-       extra flip is harmless and writes the word back with good check bits.
-     - ``test=refill``
+     - The block is installed with all pages device-biased, marked uncertain
+       and counted. Device reads to an uncertain block are issued uncached,
+       and a flip writes the word back with good check bits and the
+       uncertain bit (bit 32) kept. All pages device-biased alone was not
+       enough (row M-2).
+     - ``test=refill``, the protocol models (make model)
    * - H-2
      - A refill of a block whose flipped table word is still in the drain
        reads the old word and installs the old bias.
@@ -181,3 +185,35 @@ wrong figure.
        timed synchronous reset.
      - ``test=reset_core``, ``test=reset_ctrl``, ``test=reset_sens``, placed
        timing of the slice and top
+   * - M-1
+     - Two writes to line L share entry A with a full tag list while the block
+       misses, and a third write to L takes entry B. B is looked up first and
+       drains first, so memory ends with the older data.
+     - high
+     - An entry is not drainable while an older entry of the same line is
+       waiting.
+     - ``test=merge``, the protocol models (make model)
+   * - M-2
+     - A write to a host page is marked bias ok, the block is evicted, and a
+       device read to the same line refills it from an uncorrectable word.
+       Installed as all device-biased, the read goes out cacheable and the
+       write then drains without an invalidate.
+     - high
+     - The uncertain bit of H-1: device reads to the block are uncached.
+     - ``test=refill``, the protocol models (make model)
+   * - M-3
+     - A refill installs in the cycle in which a write's result starts a flip
+       and evicts the way of the flip's block, so the commit clears a bit of
+       another block.
+     - high
+     - An install never replaces the way hit by the lookup result of the
+       same cycle.
+     - the protocol models (make model)
+   * - M-4
+     - A read selected for issue in the flip's compare cycle is held by the
+       compare but sent by the issue register anyway, and the flip does not
+       wait for it.
+     - high
+     - A read selected for issue in the compare cycle counts as issued, so
+       the flip waits for its completion.
+     - ``test=flip``, the protocol models (make model)

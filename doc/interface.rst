@@ -516,12 +516,17 @@ controller.
      - Request on ``mc<k>_rd_``
    * - host-biased
      - issued uncached, ``rd_user[8]`` = 1
+   * - device-biased, block uncertain
+     - issued uncached, ``rd_user[8]`` = 1
    * - device-biased, no flip of the page
      - issued cacheable, ``rd_user[8]`` = 0
    * - under flip
      - held, then issued uncached after the flip (see "Bias flip")
    * - not in the bias cache
      - issued as above once the refill is installed
+
+A block is uncertain when its table word has bit 32 set or was found
+uncorrectable at the refill (specification, section "Bias table format").
 
 ``rd_user[7:0]`` carries ``drd_id`` and ``rd_id`` the tracker slot. The read
 data goes from the memory controller to the device outside this design.
@@ -546,15 +551,16 @@ is device-biased.
 
 #. The slice compares P with every tracked read in the cycle of the lookup
    (cycle 4 in the specification's table) and with the read arriving in that
-   cycle. From then on no read to P goes to the memory controller as
-   cacheable.
-#. Once every cacheable read to P issued before that cycle has had its
+   cycle. A read that the slice selects for issue in that same cycle counts
+   as issued and may still go out cacheable. From then on no read to P goes
+   to the memory controller as cacheable.
+#. Once every cacheable read to P issued before or in that cycle has had its
    second completion beat, the invalidate for P is offered on ``inv_``.
    Without such reads and without contention, ``inv_valid`` is high at the pin
    in cycle 7 after the write was taken, and never later than cycle 10.
 #. After ``inv_ack`` for P, the slice writes the table word of P's block with
-   P host-biased, and the lines of P drain. No line of P leaves on
-   ``mc<k>_wr_`` before that ``inv_ack``.
+   P host-biased and bit 32 unchanged, and the lines of P drain. No line of P
+   leaves on ``mc<k>_wr_`` before that ``inv_ack``.
 #. Reads to P held during the flip are issued uncached only after the memory
    controller has accepted the second beat of every line of P that was in the
    write buffer when ``inv_ack`` arrived.
@@ -838,6 +844,10 @@ Concurrent requests
    * - Two writes to one line, the first draining or its tag list full (4)
      - The second takes a new entry. The lines drain in the order taken, and
        memory ends with the second write's data.
+   * - Two entries of one line, the younger found host-biased first (for
+       example both waiting on one refill)
+     - The younger entry waits until the drain has selected the older one.
+       The lines reach memory in the order taken.
    * - A write to a line in the cycle in which the drain selects that line
      - The write does not merge. It takes a new entry and drains after the
        selected line.
@@ -852,6 +862,9 @@ Concurrent requests
      - It waits until that flip commits, then starts its own flip.
    * - A device read arriving in the cycle of a flip's compare
      - It is held and issued uncached after the flip, as any read held by it.
+   * - A device read selected for issue in the cycle of a flip's compare
+     - It goes out as looked up, cacheable on a device-biased page. The
+       invalidate waits for its second completion beat.
    * - A device read to a page under flip
      - It is held and issued uncached after the flip.
    * - A device read to a page after its flip
@@ -865,15 +878,21 @@ Concurrent requests
    * - A write or device read that misses while the slice's refill is busy
      - It waits and looks up again after the running refill is installed.
    * - A refill and a running flip in the same set
-     - The refill never replaces the way of the flip's block.
+     - The refill never replaces the way of the flip's block, also when the
+       flip starts in the cycle of the install.
    * - A refill of a block whose table write has not been accepted yet
      - The refill waits until the memory controller has accepted that write.
    * - A bias-table word with a correctable error
      - It is corrected and installed, and ECC.corrected counts it.
    * - A bias-table word with an uncorrectable error
-     - The block is installed with all 32 pages device-biased, and
-       ECC.uncorrectable counts it. A write to such a page flips it and
-       rewrites the word with good check bits.
+     - The block is installed with all 32 pages device-biased and uncertain,
+       and ECC.uncorrectable counts it. Device reads to the block are issued
+       uncached. A write to one of its pages flips it, and the table write
+       has good check bits, the page host-biased and bit 32 set.
+   * - A bias-table word with bit 32 set
+     - The block is installed uncertain with the bias as read. Device reads to
+       it are issued uncached, and a flip keeps bit 32 in the word it
+       writes.
    * - A bias-cache entry with a check-bit error
      - The way counts as a miss, and the block is refilled over it. The
        error is counted as corrected or uncorrectable.

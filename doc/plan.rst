@@ -84,9 +84,11 @@ A device-biased hit starts a flip of the page, which moves it to host bias.
 In the cycle of the hit the flip unit compares the page with every read held
 by the tracker and with the device read arriving in that same cycle. Every
 matching read that has not been issued is held, and from then on every device
-read to the page is held. Reads already issued are waited for. Their
-completions come only after the device cache has installed the data, so once
-none remains the invalidate can be sent without being overtaken by a fill.
+read to the page is held. Reads already issued are waited for, and so is a read
+that the tracker selects for issue in the compare cycle itself, because it
+leaves the slice as looked up. Their completions come only after the device
+cache has installed the data, so once none remains the invalidate can be sent
+without being overtaken by a fill.
 
 The invalidate goes to the top, which merges the eight slices' invalidates and
 presents them at the east edge. The device cache answers every accepted
@@ -107,7 +109,9 @@ Device reads
 Device reads enter at the east edge and are steered like writes. Every device
 read is looked up in the bias cache before it is issued. On a host-biased hit
 it is issued uncached (``rd_user[8]`` = 1). On a device-biased hit it is issued
-as a cacheable read, unless its page is under flip, in which case it is held.
+as a cacheable read, unless its page is under flip, in which case it is held,
+or its block is marked uncertain (see "Bias table format"), in which case it is
+issued uncached as well.
 On a miss the block is refilled and the read looks up again. The tracker slot
 number is the read's id at the memory controller, and the slot is freed by the
 second beat of the read completion. The data itself goes from the memory
@@ -121,8 +125,10 @@ refill at a time per slice. The refill reads the table line with the reserved
 id 127, takes the block's word from the two completion beats, checks it and
 installs it in an invalid way or, if both are valid, in the way that a
 round-robin bit picks. The way that holds the block of a running flip is never
-the victim. Waiting entries and reads retry after every install and every
-commit.
+the victim. A flip starts in the cycle of a write's lookup result, before the
+flip unit shows it as running, so an install that falls in that cycle waits
+one cycle and then sees the flip's way. Waiting entries and reads retry after
+every install and every commit.
 
 Flow control and throughput
 ---------------------------
@@ -162,11 +168,22 @@ ports are listed in *Interface*, section "Concurrent requests".
   cycle, so a write arriving then takes a new entry instead of merging. An
   entry is not drainable until both rows of its last write are in. Two writes
   to one line that do not merge drain in the order they were taken.
+* A write that finds its line in a waiting entry with a full tag list takes a
+  new entry, which is not drainable while the older entry of its line is
+  waiting. Both entries look up the bias on their own, and after a refill the
+  younger one may well be marked bias ok first (for example when it has the
+  lower entry number and retries first). It still drains second.
 * A way whose check bits show an error is treated as a miss and is refilled
   over. A correctable error is counted as corrected.
 * A bias-table word with an uncorrectable error is installed with all 32 pages
-  device-biased. The worst outcome is an extra flip, and that flip rewrites
-  the word with good check bits.
+  device-biased and marked uncertain. A write to any of its pages then flips
+  the page, which at worst is an extra flip, and the flip rewrites the word
+  with good check bits and the uncertain bit set. Device-biased alone would
+  not be safe, because a device read to a page that is really host-biased
+  would go out cacheable, and a write to that page, already bias ok in the
+  buffer, would then drain without an invalidate while the device cache holds
+  the old line. Device reads to an uncertain block are therefore issued
+  uncached.
 * A refill of a block whose table write has not yet been accepted by the
   memory controller waits for that write, so it cannot install the old bias.
 * After a core reset each slice clears both bias ways before it returns any
@@ -374,7 +391,7 @@ bits.
      - channel line ``[36:19]``
 
 As an example, the byte address ``0x0123_4567_A9C0`` arrives as ``ing_addr`` =
-``0x4_8D15_9EA7`` and goes to slice 2. Its channel line is ``0x9A2_B3E7`` and
+``0x4_8D15_9EA7`` and goes to slice 2. Its channel line is ``0x9_1A2B_3E7`` and
 its channel page ``0x246_8ACF``. It lies in bias block ``0x12_3456`` at bit 15,
 in cache set ``0x56`` with tag ``0x1234``. An invalidate for its page carries
 ``inv_page`` = ``0x1234_567A``.
@@ -399,21 +416,50 @@ change the bias without a flip.
    * - ``[31:0]``
      - bias of pages 0 to 31 of the block, bit i for the page with
        ``addr[19:15]`` = i, 1 for device-biased
-   * - ``[63:32]``
+   * - ``[32]``
+     - uncertain, 1 when the block's bias was lost to an uncorrectable error
+   * - ``[63:33]``
      - zero
 
 The word is stored with its check byte like every other word in device
 memory. A flip writes exactly one word. The drain sends both beats of the
 table line, with one mask bit set in the beat that holds the word and none in
-the other. For the example above
-(block ``0x12_3456``) the word is word 6 of line ``bias_base + 0x2_468A``,
-which is word 2 of beat 1.
+the other. For the example above (block ``0x12_3456``) the word is word 6 of
+line ``bias_base + 0x2_468A``, which is word 2 of beat 1.
 
-A bias-cache entry holds one block. Its 51 data bits are the valid bit at
-``[0]``, the tag at ``[18:1]`` and the 32 bias bits at ``[50:19]``. The 7 check
-bits of the code below sit at ``[57:51]`` of the 64-bit SRAM word, and
-``[63:58]`` are zero. An all-zero word is a valid codeword, so a cleared entry
-is consistent.
+Software writes the table with bit 32 clear. A refill that finds an
+uncorrectable word installs the block with all 32 pages device-biased and
+marks it uncertain, and a refill of a word with bit 32 set marks the block
+uncertain too. Every device read to an uncertain block is issued uncached,
+while a write flips a device-biased page of it as usual. The flip's table
+write clears the page's bit and keeps bit 32 as the cache entry holds it, so a
+block once marked stays uncertain. For example, a block installed from an
+uncorrectable word and then flipped at page 3 has the word
+``0x0000_0001_FFFF_FFF7``. Only software clears the bit, by rewriting the word
+while the slice is disabled and empty, before the apply that clears the bias
+ways.
+
+A bias-cache entry holds one block in a 64-bit SRAM word. An all-zero word is
+a valid codeword, so a cleared entry is consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - ``[0]``
+     - valid
+   * - ``[18:1]``
+     - tag
+   * - ``[50:19]``
+     - bias of the 32 pages, as in the table word
+   * - ``[51]``
+     - uncertain, as bit 32 of the table word
+   * - ``[58:52]``
+     - check bits of ``[51:0]``, code below
+   * - ``[63:59]``
+     - zero
 
 
 SEC-DED code
@@ -445,7 +491,7 @@ parity bit.
      - 7
      - 8 bits
    * - bias-cache entry
-     - 51
+     - 52
      - 6
      - 7 bits
 
@@ -968,14 +1014,15 @@ this specification and runs the following tests.
      - uncontended device-biased hits in every slice for the ingress to
        invalidate count, and the pass-through count
    * - ``test=flip``
-     - flips against tracked reads, reads in the compare cycle, reads to a
-       page under flip and after it
+     - flips against tracked reads, reads arriving or selected for issue in
+       the compare cycle, reads to a page under flip and after it, an install
+       in the cycle a flip starts
    * - ``test=merge``
-     - merges, a write in the drain's select cycle, full tag lists, two
-       writes to one line
+     - merges, a write in the drain's select cycle, full tag lists with the
+       younger entry looked up first, two writes to one line
    * - ``test=refill``
      - misses, refills behind table writes, correctable and uncorrectable
-       table words
+       table words, words with the uncertain bit, reads to uncertain blocks
    * - ``test=backpressure``
      - low ``mc_wr_ready``, ``mc_rd_ready``, ``inv_ready`` and ``cpl_ready``,
        late ``inv_ack``, full tracker and full write buffer

@@ -142,12 +142,14 @@ module ntw_slice #(
   logic [30:0]                  start_page;
   logic                         outcome_host;
   logic                         outcome_device;
+  logic                         outcome_uncertain;
   logic                         outcome_held;
   logic                         outcome_wait_flip;
   logic                         outcome_wait_refill;
   logic                         flip_start;
   logic                         hit_way;
   logic [31:0]                  hit_bias;
+  logic                         hit_uncertain;
   logic                         refill_start;
   logic                         victim_way;
   logic [1:0]                   lookup_corrected;
@@ -158,13 +160,14 @@ module ntw_slice #(
   logic [30:0]                  flip_page;
   logic                         flip_way;
   logic                         commit;
-  logic [50:0]                  commit_entry;
+  logic [51:0]                  commit_entry;
+  logic [6:0]                   commit_check;
   logic                         flip_done;
   logic                         issued_on_page;
   logic                         table_pending;
   logic [36:0]                  table_address;
   logic [2:0]                   table_word_index;
-  logic [31:0]                  table_word;
+  logic [32:0]                  table_word;
   logic                         table_done;
 
   // Refill
@@ -175,7 +178,8 @@ module ntw_slice #(
   logic                         install_write;
   logic [7:0]                   install_set;
   logic                         install_way;
-  logic [50:0]                  install_entry;
+  logic [51:0]                  install_entry;
+  logic [6:0]                   install_check;
   logic                         refill_corrected;
   logic                         refill_uncorrectable;
 
@@ -377,10 +381,12 @@ module ntw_slice #(
     .commit_set          (flip_page[12:5]),
     .commit_way          (flip_way),
     .commit_entry        (commit_entry),
+    .commit_check        (commit_check),
     .install_write       (install_write),
     .install_set         (install_set),
     .install_way         (install_way),
     .install_entry       (install_entry),
+    .install_check       (install_check),
     .install_now         (install_now),
     .ingress_request     (in_valid),
     .ingress_allocate    (allocate),
@@ -403,12 +409,14 @@ module ntw_slice #(
     .flip_start          (flip_start),
     .hit_way             (hit_way),
     .hit_bias            (hit_bias),
+    .hit_uncertain       (hit_uncertain),
     .result_valid        (result_valid),
     .result_read         (result_read),
     .result_index        (result_index),
     .result_block        (result_block),
     .outcome_host        (outcome_host),
     .outcome_device      (outcome_device),
+    .outcome_uncertain   (outcome_uncertain),
     .outcome_held        (outcome_held),
     .outcome_wait_flip   (outcome_wait_flip),
     .outcome_wait_refill (outcome_wait_refill),
@@ -426,6 +434,7 @@ module ntw_slice #(
     .start_page      (start_page),
     .start_way       (hit_way),
     .start_bias      (hit_bias),
+    .start_uncertain (hit_uncertain),
     .issued_on_page  (issued_on_page),
     .inv_credit      (inv_credit_in),
     .inv_done        (inv_done_in),
@@ -443,6 +452,7 @@ module ntw_slice #(
     .way             (flip_way),
     .commit          (commit),
     .commit_entry    (commit_entry),
+    .commit_check    (commit_check),
     .done            (flip_done),
     .inv_valid       (inv_valid),
     .inv_page        (inv_page)
@@ -470,6 +480,7 @@ module ntw_slice #(
     .install_set        (install_set),
     .install_way        (install_way),
     .install_entry      (install_entry),
+    .install_check      (install_check),
     .install_now        (install_now),
     .corrected_event    (refill_corrected),
     .uncorrectable_event(refill_uncorrectable)
@@ -493,6 +504,7 @@ module ntw_slice #(
     .result_slot        (result_index[SLOT_WIDTH-1:0]),
     .outcome_host       (outcome_host),
     .outcome_device     (outcome_device),
+    .outcome_uncertain  (outcome_uncertain),
     .outcome_held       (outcome_held),
     .outcome_wait_flip  (outcome_wait_flip),
     .outcome_wait_refill(outcome_wait_refill),

@@ -21,13 +21,15 @@ module ntw_slice_bias #(
   input  logic                   commit_write,
   input  logic [7:0]             commit_set,
   input  logic                   commit_way,
-  input  logic [50:0]            commit_entry,
+  input  logic [51:0]            commit_entry,
+  input  logic [6:0]             commit_check,
 
   // Refill install write
   input  logic                   install_write,
   input  logic [7:0]             install_set,
   input  logic                   install_way,
-  input  logic [50:0]            install_entry,
+  input  logic [51:0]            install_entry,
+  input  logic [6:0]             install_check,
   output logic                   install_now,
 
   // Lookup requests
@@ -56,6 +58,7 @@ module ntw_slice_bias #(
   output logic                   flip_start,
   output logic                   hit_way,
   output logic [31:0]            hit_bias,
+  output logic                   hit_uncertain,
 
   // Lookup outcome, one cycle later
   output logic                   result_valid,
@@ -64,6 +67,7 @@ module ntw_slice_bias #(
   output logic [25:0]            result_block,
   output logic                   outcome_host,
   output logic                   outcome_device,
+  output logic                   outcome_uncertain,
   output logic                   outcome_held,
   output logic                   outcome_wait_flip,
   output logic                   outcome_wait_refill,
@@ -79,8 +83,6 @@ module ntw_slice_bias #(
   logic                   write_cycle;
   logic                   lookup;
   logic [7:0]             address;
-  logic [50:0]            write_entry;
-  logic [6:0]             write_check;
   logic [63:0]            write_word;
   logic [1:0]             way_enable;
   logic [1:0]             way_write;
@@ -96,6 +98,7 @@ module ntw_slice_bias #(
   logic [1:0]             clean;
   logic [1:0]             hit;
   logic [31:0]            way_bias [2];
+  logic [1:0]             way_uncertain;
   logic [1:0]             page_bias;
   logic [1:0]             invalid;
   logic                   any_hit;
@@ -104,6 +107,7 @@ module ntw_slice_bias #(
 
   logic [30:0]            result_page;
   logic                   result_device;
+  logic                   result_uncertain;
   logic                   result_hit;
   logic                   install_before;
   logic                   flip_done_before;
@@ -153,17 +157,15 @@ module ntw_slice_bias #(
   end
 
   // Entry with its check bits, and all zero for a clear, which is a valid codeword
-  assign write_entry = commit_write ? commit_entry : install_entry;
-
-  ntw_secded_enc #(
-    .DATA_WIDTH (51),
-    .CHECK_WIDTH(7)
-  ) u_write_check (
-    .data (write_entry),
-    .check(write_check)
-  );
-
-  assign write_word = clearing ? 64'd0 : {6'd0, write_check, write_entry};
+  always_comb begin
+    if (clearing) begin
+      write_word = 64'd0;
+    end else if (commit_write) begin
+      write_word = {5'd0, commit_check, commit_entry};
+    end else begin
+      write_word = {5'd0, install_check, install_entry};
+    end
+  end
 
   for (genvar w = 0; w < 2; w++) begin : g_way
     assign way_write[w] = clearing
@@ -206,14 +208,14 @@ module ntw_slice_bias #(
 
   // Way check, tag compare and page bit
   for (genvar w = 0; w < 2; w++) begin : g_check
-    logic [50:0] unused_corrected;
+    logic [51:0] unused_corrected;
 
     ntw_secded_dec #(
-      .DATA_WIDTH (51),
+      .DATA_WIDTH (52),
       .CHECK_WIDTH(7)
     ) u_check (
-      .data        (way_word[w][50:0]),
-      .check       (way_word[w][57:51]),
+      .data        (way_word[w][51:0]),
+      .check       (way_word[w][58:52]),
       .corrected   (unused_corrected),
       .single_error(single_error[w]),
       .double_error(double_error[w])
@@ -222,6 +224,7 @@ module ntw_slice_bias #(
     assign clean[w] = !single_error[w] && !double_error[w];
     assign hit[w] = clean[w] && way_word[w][0] && way_word[w][18:1] == lookup_page[30:13];
     assign way_bias[w] = way_word[w][50:19];
+    assign way_uncertain[w] = way_word[w][51];
     assign page_bias[w] = way_bias[w][lookup_page[4:0]];
     assign invalid[w] = clean[w] && !way_word[w][0];
   end
@@ -230,6 +233,7 @@ module ntw_slice_bias #(
   assign device = (hit[0] && page_bias[0]) || (hit[1] && page_bias[1]);
   assign hit_way = hit[1];
   assign hit_bias = hit[1] ? way_bias[1] : way_bias[0];
+  assign hit_uncertain = hit[1] ? way_uncertain[1] : way_uncertain[0];
   assign flip_start = lookup_valid && !lookup_read && device && !flip_busy;
 
   // Refill victim before the flip check: a way with bad check bits, then an invalid way, then
@@ -275,6 +279,7 @@ module ntw_slice_bias #(
     result_page <= lookup_page;
     result_hit <= any_hit;
     result_device <= device;
+    result_uncertain <= hit_uncertain;
     victim_way <= preferred_way;
   end
 
@@ -292,6 +297,7 @@ module ntw_slice_bias #(
   always_comb begin
     outcome_host = 1'b0;
     outcome_device = 1'b0;
+    outcome_uncertain = 1'b0;
     outcome_held = 1'b0;
     outcome_wait_flip = 1'b0;
     outcome_wait_refill = 1'b0;
@@ -302,7 +308,9 @@ module ntw_slice_bias #(
     end else if (result_hit && !result_device) begin
       outcome_host = 1'b1;
     end else if (result_device && result_read) begin
+      // An uncertain block may mark host pages device-biased, so its reads go out uncached
       outcome_device = 1'b1;
+      outcome_uncertain = result_uncertain;
     end else if (result_device) begin
       outcome_wait_flip = flip_busy && !flip_done;
     end else if (refill_allowed) begin

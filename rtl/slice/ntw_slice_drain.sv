@@ -20,7 +20,7 @@ module ntw_slice_drain (
   input  logic         table_pending,
   input  logic [36:0]  table_address,
   input  logic [2:0]   table_word_index,
-  input  logic [31:0]  table_word,
+  input  logic [32:0]  table_word,
 
   // Line store rows
   output logic         read_enable,
@@ -142,7 +142,7 @@ module ntw_slice_drain (
       if (!beat_table) begin
         beat_word[i] = read_data[64*i+:64];
       end else if (table_half && table_word_index[1:0] == 2'(i)) begin
-        beat_word[i] = {32'd0, table_word};
+        beat_word[i] = {31'd0, table_word};
       end else begin
         beat_word[i] = '0;
       end

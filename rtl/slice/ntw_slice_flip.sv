@@ -14,6 +14,7 @@ module ntw_slice_flip (
   input  logic [30:0] start_page,
   input  logic        start_way,
   input  logic [31:0] start_bias,
+  input  logic        start_uncertain,
 
   input  logic        issued_on_page,
   input  logic        inv_credit,
@@ -29,7 +30,7 @@ module ntw_slice_flip (
   output logic        table_pending,
   output logic [36:0] table_address,
   output logic [2:0]  table_word_index,
-  output logic [31:0] table_word,
+  output logic [32:0] table_word,
   input  logic        table_done,
 
   // State for the lookup pipeline, tracker and merge buffer
@@ -37,7 +38,8 @@ module ntw_slice_flip (
   output logic [30:0] page,
   output logic        way,
   output logic        commit,
-  output logic [50:0] commit_entry,
+  output logic [51:0] commit_entry,
+  output logic [6:0]  commit_check,
   output logic        done,
 
   // Invalidate port register
@@ -55,6 +57,8 @@ module ntw_slice_flip (
 
   logic [2:0]              state;
   logic [31:0]             bias;
+  logic                    uncertain;
+  logic [6:0]              entry_check;
   logic [31:0]             host_bias;
   logic [31:0]             waiting_lines;
   logic [31:0]             line_done_onehot;
@@ -102,15 +106,33 @@ module ntw_slice_flip (
     end
   end
 
-  // Page and cache entry of the flip, loaded while idle
+  // Page and cache entry of the flip, loaded while idle. The uncertain bit is kept in the entry and
+  // in the table word.
   assign host_bias = bias & ~(32'd1 << page[4:0]);
-  assign commit_entry = {host_bias, page[30:13], 1'b1};
+  assign commit_entry = {uncertain, host_bias, page[30:13], 1'b1};
+
+  // Check bits of the entry, registered so that no encoder sits on the SRAM inputs. The entry is
+  // steady from the cycle after the start until the commit.
+  ntw_secded_enc #(
+    .DATA_WIDTH (52),
+    .CHECK_WIDTH(7)
+  ) u_entry_check (
+    .data (commit_entry),
+    .check(entry_check)
+  );
+
+  always_ff @(posedge clk) begin
+    if (busy) begin
+      commit_check <= entry_check;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == FLIP_IDLE) begin
       page <= start_page;
       way <= start_way;
       bias <= start_bias;
+      uncertain <= start_uncertain;
     end else if (commit) begin
       bias <= host_bias;
     end
@@ -127,8 +149,8 @@ module ntw_slice_flip (
     end
   end
 
-  // The page and base are steady while the flip is busy, and the sum is ready two cycles after
-  // the start, well ahead of the earliest commit.
+  // The page and base are steady while the flip is busy, and the sum is ready three cycles after
+  // the start, ahead of the earliest commit.
   ntw_slice_table_line u_table_line (
     .clk       (clk),
     .base      (base),
@@ -137,7 +159,7 @@ module ntw_slice_flip (
   );
 
   assign table_word_index = page[7:5];
-  assign table_word = bias;
+  assign table_word = {uncertain, bias};
 
   // Lines of the page that drain before the held reads go out
   always_comb begin
@@ -175,5 +197,9 @@ module ntw_slice_flip (
     inv_done |-> state == FLIP_WAIT_DONE);
   table_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     commit |-> !table_pending);
+  commit_check_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    commit |-> commit_check == entry_check);
+  table_line_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    commit |-> $past(busy) && $past(busy, 2));
 
 endmodule

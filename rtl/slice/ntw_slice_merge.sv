@@ -372,9 +372,11 @@ module ntw_slice_merge (
 
         // A free entry holds a count of one, so that an allocation, which
         // depends on the match of every entry, does not reach this register.
+        // A merge counts a cycle late, with its tag, which the two-cycle write
+        // spacing allows.
         if (free[i]) begin
           count[i] <= COUNT_WIDTH'(1);
-        end else if (merge_onehot[i]) begin
+        end else if (merged && merged_entry == 5'(i)) begin
           count[i] <= count[i] + 1'b1;
         end else if (completion_pop[i]) begin
           count[i] <= count[i] - 1'b1;
@@ -444,7 +446,7 @@ module ntw_slice_merge (
       if (k == 0) begin : g_first
         assign tag_write = fill_onehot[i];
       end else begin : g_later
-        assign tag_write = merged && merged_entry == 5'(i) && count[i] == COUNT_WIDTH'(k + 1);
+        assign tag_write = merged && merged_entry == 5'(i) && count[i] == COUNT_WIDTH'(k);
       end
 
       ntw_clock_gate u_tag_gate (
@@ -474,7 +476,15 @@ module ntw_slice_merge (
     end
   end
 
-  assign entry_freed = |(completion_pop & last_tag);
+  // A freed entry returns its credit a cycle late, to keep the completion pick off the counter's
+  // adder
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_freed <= 1'b0;
+    end else begin
+      entry_freed <= |(completion_pop & last_tag);
+    end
+  end
 
   // Invariants
   allocate_check : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -1,9 +1,10 @@
 // Bias refill, one block at a time
 //
 // The refill reads the table line of the missed block with the reserved read id, keeps the block's
-// word from its beat and checks it with SEC-DED(72,64). A single error is corrected; a double error
-// installs the block with all 32 pages device-biased, which is safe because a flip rewrites the word.
-// The entry is then written into the victim way chosen at the miss.
+// word from its beat and checks it with SEC-DED(72,64). A single error is corrected. A double error
+// installs the block with all 32 pages device-biased and marked uncertain, as does a word whose
+// uncertain bit (32) is set. The entry gets its check bits in a cycle of its own and is then written
+// into the victim way chosen at the miss.
 module ntw_slice_refill (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,30 +33,35 @@ module ntw_slice_refill (
   output logic         install_write,
   output logic [7:0]   install_set,
   output logic         install_way,
-  output logic [50:0]  install_entry,
+  output logic [51:0]  install_entry,
+  output logic [6:0]   install_check,
   input  logic         install_now,
 
   output logic         corrected_event,
   output logic         uncorrectable_event
 );
 
-  localparam logic [2:0] REFILL_IDLE = 3'd0;
-  localparam logic [2:0] REFILL_SUM = 3'd1;
-  localparam logic [2:0] REFILL_CARRY = 3'd2;
-  localparam logic [2:0] REFILL_REQUEST = 3'd3;
-  localparam logic [2:0] REFILL_WAIT = 3'd4;
-  localparam logic [2:0] REFILL_CHECK = 3'd5;
-  localparam logic [2:0] REFILL_INSTALL = 3'd6;
+  localparam logic [3:0] REFILL_IDLE = 4'd0;
+  localparam logic [3:0] REFILL_LOWER = 4'd1;
+  localparam logic [3:0] REFILL_MIDDLE = 4'd2;
+  localparam logic [3:0] REFILL_UPPER = 4'd3;
+  localparam logic [3:0] REFILL_REQUEST = 4'd4;
+  localparam logic [3:0] REFILL_WAIT = 4'd5;
+  localparam logic [3:0] REFILL_CHECK = 4'd6;
+  localparam logic [3:0] REFILL_ENCODE = 4'd7;
+  localparam logic [3:0] REFILL_INSTALL = 4'd8;
 
-  logic [2:0]  state;
+  logic [3:0]  state;
   logic [25:0] block;
   logic        victim_way;
   logic [71:0] word;
   logic [63:0] corrected;
-  logic [31:0] unused_upper;
+  logic [30:0] unused_upper;
   logic        single_error;
   logic        double_error;
   logic [31:0] bias;
+  logic        uncertain;
+  logic [6:0]  entry_check;
 
   assign idle = state == REFILL_IDLE;
   assign request = state == REFILL_REQUEST;
@@ -68,13 +74,16 @@ module ntw_slice_refill (
       case (state)
         REFILL_IDLE: begin
           if (start) begin
-            state <= REFILL_SUM;
+            state <= REFILL_LOWER;
           end
         end
-        REFILL_SUM: begin
-          state <= REFILL_CARRY;
+        REFILL_LOWER: begin
+          state <= REFILL_MIDDLE;
         end
-        REFILL_CARRY: begin
+        REFILL_MIDDLE: begin
+          state <= REFILL_UPPER;
+        end
+        REFILL_UPPER: begin
           state <= REFILL_REQUEST;
         end
         REFILL_REQUEST: begin
@@ -88,6 +97,9 @@ module ntw_slice_refill (
           end
         end
         REFILL_CHECK: begin
+          state <= REFILL_ENCODE;
+        end
+        REFILL_ENCODE: begin
           state <= REFILL_INSTALL;
         end
         default: begin
@@ -133,11 +145,12 @@ module ntw_slice_refill (
     .double_error(double_error)
   );
 
-  assign unused_upper = corrected[63:32];
+  assign unused_upper = corrected[63:33];
 
   always_ff @(posedge clk) begin
     if (state == REFILL_CHECK) begin
       bias <= double_error ? 32'hFFFF_FFFF : corrected[31:0];
+      uncertain <= double_error || corrected[32];
     end
   end
 
@@ -145,7 +158,22 @@ module ntw_slice_refill (
   assign install_way = (flip_busy && flip_set == block[7:0] && flip_way == victim_way)
                      ? !victim_way
                      : victim_way;
-  assign install_entry = {bias, block[25:8], 1'b1};
+  assign install_entry = {uncertain, bias, block[25:8], 1'b1};
+
+  // Check bits of the entry, registered so that no encoder sits on the SRAM inputs
+  ntw_secded_enc #(
+    .DATA_WIDTH (52),
+    .CHECK_WIDTH(7)
+  ) u_entry_check (
+    .data (install_entry),
+    .check(entry_check)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == REFILL_ENCODE) begin
+      install_check <= entry_check;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -27,6 +27,7 @@ module ntw_slice_tracker #(
   input  logic [SLOT_WIDTH-1:0] result_slot,
   input  logic                  outcome_host,
   input  logic                  outcome_device,
+  input  logic                  outcome_uncertain,
   input  logic                  outcome_held,
   input  logic                  outcome_wait_flip,
   input  logic                  outcome_wait_refill,
@@ -245,7 +246,7 @@ module ntw_slice_tracker #(
         SLOT_INFLIGHT: begin
           if (result_valid && result_slot == SLOT_WIDTH'(s)) begin
             state_next[s] = outcome;
-            uncached_next[s] = outcome_host;
+            uncached_next[s] = outcome_host || outcome_uncertain;
           end
         end
         SLOT_WAIT_REFILL: begin
