@@ -60,3 +60,23 @@ pictures:
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_top_picture.def PICTURE_WIDTH=1200 \
 	    PICTURE_FILE=doc/images/ntw_top.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_top_picture.log 2>&1
+
+# Local runs of the testbenches in Verilator: make bench TEST=flip [SEED=2]
+# (sign-off runs the same benches through its own bench check)
+ASAP7_CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+    asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v)
+BENCH_RTL = rtl/ntw_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/models/*.sv)) \
+    $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+BENCH_FILES = tb/ntw_ref_model.sv tb/ntw_mc_model.sv tb/ntw_device_cache.sv tb/ntw_tb.sv
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: bench
+bench: build/bench_top/Vntw_tb
+	build/bench_top/Vntw_tb +test=$(TEST) +seed=$(SEED) +period_ns=0.9434
+
+build/bench_top/Vntw_tb: $(BENCH_RTL) $(BENCH_FILES)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module ntw_tb \
+	    --timescale 1ns/1ps --Mdir build/bench_top -o Vntw_tb \
+	    $(addprefix -v ,$(ASAP7_CELL_MODELS)) $(BENCH_RTL) $(BENCH_FILES) > build/bench_top.log 2>&1 \
+	    || { tail -20 build/bench_top.log; exit 1; }
