@@ -34,9 +34,23 @@ if {[llength $unmatched]} {
 with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints
 }
+# The timer lists an endpoint reached only from an asynchronous input (a reset
+# into its synchronizer) although set_max_delay bounds it, so such an endpoint
+# counts as constrained when a bounded path to it is found.
 if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_messages -> count]} {
-    set lines [regexp -all -inline -line {^  \S.*$} $setup_messages]
-    lappend faults "$count unconstrained endpoints, first: [string trim [lindex $lines 0]]"
+    set unbounded {}
+    foreach line [regexp -all -inline -line {^  \S.*$} $setup_messages] {
+        set name [string trim $line]
+        with_output_to_variable path_report {
+            report_checks -to [get_pins $name] -path_delay max -format end
+        }
+        if {![regexp {max_delay} $path_report]} {
+            lappend unbounded $name
+        }
+    }
+    if {[llength $unbounded] > 0} {
+        lappend faults "[llength $unbounded] unconstrained endpoints, first: [lindex $unbounded 0]"
+    }
 } elseif {[regexp {unconstrained} $setup_messages]} {
     lappend faults "check_setup output not understood: [string range $setup_messages 0 200]"
 }
