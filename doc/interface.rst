@@ -882,6 +882,10 @@ Concurrent requests
        flip starts in the cycle of the install.
    * - A refill of a block whose table write has not been accepted yet
      - The refill waits until the memory controller has accepted that write.
+       This cannot be reached from the ports, because the flip keeps its
+       block's way until the write is accepted (a flip runs until its table
+       write and the page's lines at the commit are accepted), so the block
+       stays cached and hits.
    * - A bias-table word with a correctable error
      - It is corrected and installed, and ECC.corrected counts it.
    * - A bias-table word with an uncorrectable error

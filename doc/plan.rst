@@ -100,8 +100,15 @@ becomes drainable. The held reads are issued once the memory controller has
 accepted every line of the page that was in the buffer at the commit. They
 are marked uncached, because a host-biased page is never invalidated again.
 
-A slice runs one flip at a time. A write that hits another device-biased page
-while a flip is running waits in its entry and retries after the commit.
+A slice runs one flip at a time. A flip is running from its start until the
+memory controller has accepted its table-word write and every line of the page
+that was in the buffer at the commit, so the held reads are released and the
+flip unit goes idle in the same cycle. A write that hits another device-biased
+page while a flip is running waits in its entry and retries when the flip unit
+is idle. Because the way of a running flip's block is never a refill's victim,
+a refill never meets a table write of its own block that is still in the
+drain, and the rule that such a refill waits for the write is kept only as a
+safeguard.
 
 Device reads
 ------------
