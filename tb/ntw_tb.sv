@@ -1,0 +1,2036 @@
+// Self-checking top-level testbench of the non-temporal write path
+module ntw_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import ntw_ref_model::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_SLICE_STATUS = 12'h004;
+  localparam logic [11:0] REG_SENS_CTRL = 12'h008;
+  localparam logic [11:0] REG_SENS_CODE = 12'h00C;
+  localparam logic [11:0] REG_APPLY = 12'h010;
+  localparam int REG_CTRL = 'h00;
+  localparam int REG_BASE_LO = 'h04;
+  localparam int REG_BASE_HI = 'h08;
+  localparam int REG_STATUS = 'h0C;
+  localparam int REG_WRITES = 'h10;
+  localparam int REG_MERGES = 'h14;
+  localparam int REG_FLIPS = 'h18;
+  localparam int REG_ECC = 'h1C;
+  localparam logic [31:0] ID_VALUE = 32'h4E54_5701;
+
+  // Bias blocks used by the directed tests, each in its own table line
+  localparam logic [25:0] HOST_BLOCK = 26'h000_0011;
+  localparam logic [25:0] DEVICE_BLOCK = 26'h000_0122;
+  localparam logic [25:0] MIXED_BLOCK = 26'h000_0233;
+  localparam logic [31:0] MIXED_BIAS = 32'hAAAA_AAAA;
+  localparam logic [36:0] SECOND_TABLE_OFFSET = 37'h1_0000_8000;
+
+  // Clocks, resets and test pins
+  logic clk_core = 1'b0;
+  logic clk_sens = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_ctrl_n = 1'b0;
+  logic rst_sens_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic [3:0] scan_out;
+  logic [63:0] scan_slice_in = '0;
+  logic [63:0] scan_slice_out;
+
+  // Ingress and completions
+  logic ing_valid = 1'b0;
+  logic ing_ready;
+  logic [45:6] ing_addr = '0;
+  logic [15:0] ing_tag = '0;
+  logic [511:0] ing_data = '0;
+  logic cpl_valid;
+  logic cpl_ready = 1'b0;
+  logic [15:0] cpl_tag;
+
+  // Control port
+  logic ctl_awvalid = 1'b0;
+  logic ctl_awready;
+  logic [11:0] ctl_awaddr = '0;
+  logic ctl_wvalid = 1'b0;
+  logic ctl_wready;
+  logic [31:0] ctl_wdata = '0;
+  logic [3:0] ctl_wstrb = '0;
+  logic ctl_bvalid;
+  logic ctl_bready = 1'b0;
+  logic [1:0] ctl_bresp;
+  logic ctl_arvalid = 1'b0;
+  logic ctl_arready;
+  logic [11:0] ctl_araddr = '0;
+  logic ctl_rvalid;
+  logic ctl_rready = 1'b0;
+  logic [31:0] ctl_rdata;
+  logic [1:0] ctl_rresp;
+  logic ctl_phase;
+
+  // Pass-through
+  logic [559:0] pt_in_data = '0;
+  logic [559:0] pt_out_data;
+
+  // Device reads and invalidates
+  logic drd_valid = 1'b0;
+  logic drd_ready;
+  logic [45:6] drd_addr = '0;
+  logic [7:0] drd_id = '0;
+  logic inv_valid;
+  logic inv_ready;
+  logic [45:12] inv_page;
+  logic inv_ack;
+
+  // Memory controllers
+  logic [7:0] mc_wr_valid;
+  logic [7:0] mc_wr_ready;
+  logic [7:0][36:0] mc_wr_addr;
+  logic [7:0][287:0] mc_wr_data;
+  logic [7:0][3:0] mc_wr_mask;
+  logic [7:0] mc_wr_last;
+  logic [7:0] mc_rd_valid;
+  logic [7:0] mc_rd_ready;
+  logic [7:0][36:0] mc_rd_addr;
+  logic [7:0][6:0] mc_rd_id;
+  logic [7:0][8:0] mc_rd_user;
+  logic [7:0] mc_rdc_valid;
+  logic [7:0][6:0] mc_rdc_id;
+  logic [7:0][287:0] mc_rdc_data;
+
+  ntw_top dut (
+    .clk_core       (clk_core),
+    .clk_sens       (clk_sens),
+    .rst_core_n     (rst_core_n),
+    .rst_ctrl_n     (rst_ctrl_n),
+    .rst_sens_n     (rst_sens_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_slice_in  (scan_slice_in),
+    .scan_slice_out (scan_slice_out),
+    .ing_valid      (ing_valid),
+    .ing_ready      (ing_ready),
+    .ing_addr       (ing_addr),
+    .ing_tag        (ing_tag),
+    .ing_data       (ing_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_ready      (cpl_ready),
+    .cpl_tag        (cpl_tag),
+    .ctl_awvalid    (ctl_awvalid),
+    .ctl_awready    (ctl_awready),
+    .ctl_awaddr     (ctl_awaddr),
+    .ctl_wvalid     (ctl_wvalid),
+    .ctl_wready     (ctl_wready),
+    .ctl_wdata      (ctl_wdata),
+    .ctl_wstrb      (ctl_wstrb),
+    .ctl_bvalid     (ctl_bvalid),
+    .ctl_bready     (ctl_bready),
+    .ctl_bresp      (ctl_bresp),
+    .ctl_arvalid    (ctl_arvalid),
+    .ctl_arready    (ctl_arready),
+    .ctl_araddr     (ctl_araddr),
+    .ctl_rvalid     (ctl_rvalid),
+    .ctl_rready     (ctl_rready),
+    .ctl_rdata      (ctl_rdata),
+    .ctl_rresp      (ctl_rresp),
+    .ctl_phase      (ctl_phase),
+    .pt_in_data     (pt_in_data),
+    .pt_out_data    (pt_out_data),
+    .drd_valid      (drd_valid),
+    .drd_ready      (drd_ready),
+    .drd_addr       (drd_addr),
+    .drd_id         (drd_id),
+    .inv_valid      (inv_valid),
+    .inv_ready      (inv_ready),
+    .inv_page       (inv_page),
+    .inv_ack        (inv_ack),
+    .mc0_wr_valid  (mc_wr_valid[0]),
+    .mc0_wr_ready  (mc_wr_ready[0]),
+    .mc0_wr_addr   (mc_wr_addr[0]),
+    .mc0_wr_data   (mc_wr_data[0]),
+    .mc0_wr_mask   (mc_wr_mask[0]),
+    .mc0_wr_last   (mc_wr_last[0]),
+    .mc0_rd_valid  (mc_rd_valid[0]),
+    .mc0_rd_ready  (mc_rd_ready[0]),
+    .mc0_rd_addr   (mc_rd_addr[0]),
+    .mc0_rd_id     (mc_rd_id[0]),
+    .mc0_rd_user   (mc_rd_user[0]),
+    .mc0_rdc_valid (mc_rdc_valid[0]),
+    .mc0_rdc_id    (mc_rdc_id[0]),
+    .mc0_rdc_data  (mc_rdc_data[0]),
+    .mc1_wr_valid  (mc_wr_valid[1]),
+    .mc1_wr_ready  (mc_wr_ready[1]),
+    .mc1_wr_addr   (mc_wr_addr[1]),
+    .mc1_wr_data   (mc_wr_data[1]),
+    .mc1_wr_mask   (mc_wr_mask[1]),
+    .mc1_wr_last   (mc_wr_last[1]),
+    .mc1_rd_valid  (mc_rd_valid[1]),
+    .mc1_rd_ready  (mc_rd_ready[1]),
+    .mc1_rd_addr   (mc_rd_addr[1]),
+    .mc1_rd_id     (mc_rd_id[1]),
+    .mc1_rd_user   (mc_rd_user[1]),
+    .mc1_rdc_valid (mc_rdc_valid[1]),
+    .mc1_rdc_id    (mc_rdc_id[1]),
+    .mc1_rdc_data  (mc_rdc_data[1]),
+    .mc2_wr_valid  (mc_wr_valid[2]),
+    .mc2_wr_ready  (mc_wr_ready[2]),
+    .mc2_wr_addr   (mc_wr_addr[2]),
+    .mc2_wr_data   (mc_wr_data[2]),
+    .mc2_wr_mask   (mc_wr_mask[2]),
+    .mc2_wr_last   (mc_wr_last[2]),
+    .mc2_rd_valid  (mc_rd_valid[2]),
+    .mc2_rd_ready  (mc_rd_ready[2]),
+    .mc2_rd_addr   (mc_rd_addr[2]),
+    .mc2_rd_id     (mc_rd_id[2]),
+    .mc2_rd_user   (mc_rd_user[2]),
+    .mc2_rdc_valid (mc_rdc_valid[2]),
+    .mc2_rdc_id    (mc_rdc_id[2]),
+    .mc2_rdc_data  (mc_rdc_data[2]),
+    .mc3_wr_valid  (mc_wr_valid[3]),
+    .mc3_wr_ready  (mc_wr_ready[3]),
+    .mc3_wr_addr   (mc_wr_addr[3]),
+    .mc3_wr_data   (mc_wr_data[3]),
+    .mc3_wr_mask   (mc_wr_mask[3]),
+    .mc3_wr_last   (mc_wr_last[3]),
+    .mc3_rd_valid  (mc_rd_valid[3]),
+    .mc3_rd_ready  (mc_rd_ready[3]),
+    .mc3_rd_addr   (mc_rd_addr[3]),
+    .mc3_rd_id     (mc_rd_id[3]),
+    .mc3_rd_user   (mc_rd_user[3]),
+    .mc3_rdc_valid (mc_rdc_valid[3]),
+    .mc3_rdc_id    (mc_rdc_id[3]),
+    .mc3_rdc_data  (mc_rdc_data[3]),
+    .mc4_wr_valid  (mc_wr_valid[4]),
+    .mc4_wr_ready  (mc_wr_ready[4]),
+    .mc4_wr_addr   (mc_wr_addr[4]),
+    .mc4_wr_data   (mc_wr_data[4]),
+    .mc4_wr_mask   (mc_wr_mask[4]),
+    .mc4_wr_last   (mc_wr_last[4]),
+    .mc4_rd_valid  (mc_rd_valid[4]),
+    .mc4_rd_ready  (mc_rd_ready[4]),
+    .mc4_rd_addr   (mc_rd_addr[4]),
+    .mc4_rd_id     (mc_rd_id[4]),
+    .mc4_rd_user   (mc_rd_user[4]),
+    .mc4_rdc_valid (mc_rdc_valid[4]),
+    .mc4_rdc_id    (mc_rdc_id[4]),
+    .mc4_rdc_data  (mc_rdc_data[4]),
+    .mc5_wr_valid  (mc_wr_valid[5]),
+    .mc5_wr_ready  (mc_wr_ready[5]),
+    .mc5_wr_addr   (mc_wr_addr[5]),
+    .mc5_wr_data   (mc_wr_data[5]),
+    .mc5_wr_mask   (mc_wr_mask[5]),
+    .mc5_wr_last   (mc_wr_last[5]),
+    .mc5_rd_valid  (mc_rd_valid[5]),
+    .mc5_rd_ready  (mc_rd_ready[5]),
+    .mc5_rd_addr   (mc_rd_addr[5]),
+    .mc5_rd_id     (mc_rd_id[5]),
+    .mc5_rd_user   (mc_rd_user[5]),
+    .mc5_rdc_valid (mc_rdc_valid[5]),
+    .mc5_rdc_id    (mc_rdc_id[5]),
+    .mc5_rdc_data  (mc_rdc_data[5]),
+    .mc6_wr_valid  (mc_wr_valid[6]),
+    .mc6_wr_ready  (mc_wr_ready[6]),
+    .mc6_wr_addr   (mc_wr_addr[6]),
+    .mc6_wr_data   (mc_wr_data[6]),
+    .mc6_wr_mask   (mc_wr_mask[6]),
+    .mc6_wr_last   (mc_wr_last[6]),
+    .mc6_rd_valid  (mc_rd_valid[6]),
+    .mc6_rd_ready  (mc_rd_ready[6]),
+    .mc6_rd_addr   (mc_rd_addr[6]),
+    .mc6_rd_id     (mc_rd_id[6]),
+    .mc6_rd_user   (mc_rd_user[6]),
+    .mc6_rdc_valid (mc_rdc_valid[6]),
+    .mc6_rdc_id    (mc_rdc_id[6]),
+    .mc6_rdc_data  (mc_rdc_data[6]),
+    .mc7_wr_valid  (mc_wr_valid[7]),
+    .mc7_wr_ready  (mc_wr_ready[7]),
+    .mc7_wr_addr   (mc_wr_addr[7]),
+    .mc7_wr_data   (mc_wr_data[7]),
+    .mc7_wr_mask   (mc_wr_mask[7]),
+    .mc7_wr_last   (mc_wr_last[7]),
+    .mc7_rd_valid  (mc_rd_valid[7]),
+    .mc7_rd_ready  (mc_rd_ready[7]),
+    .mc7_rd_addr   (mc_rd_addr[7]),
+    .mc7_rd_id     (mc_rd_id[7]),
+    .mc7_rd_user   (mc_rd_user[7]),
+    .mc7_rdc_valid (mc_rdc_valid[7]),
+    .mc7_rdc_id    (mc_rdc_id[7]),
+    .mc7_rdc_data  (mc_rdc_data[7])
+  );
+
+  // Run settings
+  real period_ns = 0.9434;
+  longint unsigned seed = 1;
+  string test_name = "workload";
+  bit trace = 1'b0;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+  ntw_random random;
+  ntw_reference model;
+  logic [36:0] configured_base[SLICES];
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #1.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #10.0;
+      clk_sens = ~clk_sens;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  // Failure
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (cycle %0d, test %s)", reason, cycle, test_name);
+    $fatal(1, "BENCH FAIL %s", reason);
+  endfunction
+
+  // Watchdogs
+  always @(posedge clk_core)
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+
+  initial begin
+    #200000.0;
+    fail("watchdog on simulated time");
+  end
+
+  // Monitor state
+  longint ingress_accepts = 0;
+  int ingress_accepts_slice[SLICES];
+  longint read_accepts = 0;
+  int read_accepts_slice[SLICES];
+  bit first_beat_seen[SLICES];
+  logic [287:0] first_beat_data[SLICES];
+  logic [3:0] first_beat_mask[SLICES];
+  logic [36:0] first_beat_addr[SLICES];
+  bit completion_beat[SLICES];
+  logic [6:0] completion_id[SLICES];
+  bit inv_presented = 1'b0;
+  longint refills_seen[logic [39:0]];
+  longint read_issue_cycle[logic [7:0]];
+  bit read_issue_uncached[logic [7:0]];
+
+  // BIAS_BASE_HI is written only when it differs from what we wrote last
+  logic [4:0] base_high_written[SLICES];
+
+  // Environment knobs
+  int write_ready_percent[SLICES];
+  int read_ready_percent[SLICES];
+  logic [SLICES-1:0] write_hold = '0;
+  logic [SLICES-1:0] read_hold = '0;
+  int read_latency_min[SLICES];
+  int read_latency_max[SLICES];
+  int refill_latency[SLICES];
+  int inv_ready_percent = 100;
+  logic inv_hold = 1'b0;
+  int ack_delay_min = 8;
+  int ack_delay_max = 12;
+  int cpl_ready_percent = 100;
+  logic cpl_hold = 1'b0;
+  logic spurious_ack = 1'b0;
+
+  initial begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      ingress_accepts_slice[slice] = 0;
+      read_accepts_slice[slice] = 0;
+      first_beat_seen[slice] = 1'b0;
+      completion_beat[slice] = 1'b0;
+      completion_id[slice] = '0;
+      base_high_written[slice] = '0;
+      configured_base[slice] = '0;
+      write_ready_percent[slice] = 100;
+      read_ready_percent[slice] = 100;
+      read_latency_min[slice] = 10;
+      read_latency_max[slice] = 30;
+      refill_latency[slice] = 0;
+    end
+  end
+
+  // Memory controllers and device cache
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_memory
+    ntw_mc_model u_mc (
+      .clk                 (clk_core),
+      .rst_n               (rst_core_n),
+      .slice               (3'(slice)),
+      .seed                (64'(seed)),
+      .write_ready_percent (write_ready_percent[slice]),
+      .read_ready_percent  (read_ready_percent[slice]),
+      .write_hold          (write_hold[slice]),
+      .read_hold           (read_hold[slice]),
+      .read_latency_min    (read_latency_min[slice]),
+      .read_latency_max    (read_latency_max[slice]),
+      .refill_latency      (refill_latency[slice]),
+      .wr_valid            (mc_wr_valid[slice]),
+      .wr_ready            (mc_wr_ready[slice]),
+      .wr_addr             (mc_wr_addr[slice]),
+      .wr_data             (mc_wr_data[slice]),
+      .wr_mask             (mc_wr_mask[slice]),
+      .wr_last             (mc_wr_last[slice]),
+      .rd_valid            (mc_rd_valid[slice]),
+      .rd_ready            (mc_rd_ready[slice]),
+      .rd_addr             (mc_rd_addr[slice]),
+      .rd_id               (mc_rd_id[slice]),
+      .rd_user             (mc_rd_user[slice]),
+      .rdc_valid           (mc_rdc_valid[slice]),
+      .rdc_id              (mc_rdc_id[slice]),
+      .rdc_data            (mc_rdc_data[slice])
+    );
+  end
+
+  ntw_device_cache u_device_cache (
+    .clk           (clk_core),
+    .rst_n         (rst_core_n),
+    .seed          (64'(seed)),
+    .ready_percent (inv_ready_percent),
+    .hold          (inv_hold),
+    .ack_delay_min (ack_delay_min),
+    .ack_delay_max (ack_delay_max),
+    .extra_ack     (spurious_ack),
+    .inv_valid     (inv_valid),
+    .inv_ready     (inv_ready),
+    .inv_page      (inv_page),
+    .inv_ack       (inv_ack)
+  );
+
+  // Traffic queues
+  typedef struct {
+    logic [45:6] address;
+    logic [15:0] tag;
+    logic [511:0] data;
+    longint release_cycle;
+  } write_item_t;
+
+  typedef struct {
+    logic [45:6] address;
+    logic [7:0] device_id;
+    longint release_cycle;
+  } read_item_t;
+
+  write_item_t write_queue[$];
+  read_item_t read_queue[$];
+  bit ingress_pause = 1'b0;
+  bit read_pause = 1'b0;
+  int ingress_percent = 100;
+  int read_percent = 100;
+  logic [15:0] next_tag = 16'h0100;
+  logic [7:0] next_device_id = 8'h00;
+  int write_serial = 0;
+  bit queued_tags[logic [15:0]];
+  bit queued_ids[logic [7:0]];
+
+  // Ingress driver
+  // A write once presented is held until the port takes it.
+  always @(posedge clk_core) begin
+    if (ing_valid && ing_ready && write_queue.size() > 0) begin
+      queued_tags.delete(write_queue[0].tag);
+      void'(write_queue.pop_front());
+    end
+    if (ingress_pause) begin
+      ing_valid <= 1'b0;
+    end else if (ing_valid && !ing_ready) begin
+    end else if (write_queue.size() > 0 && write_queue[0].release_cycle <= cycle && random.chance(ingress_percent)) begin
+      ing_valid <= 1'b1;
+      ing_addr <= write_queue[0].address;
+      ing_tag <= write_queue[0].tag;
+      ing_data <= write_queue[0].data;
+    end else begin
+      ing_valid <= 1'b0;
+      ing_addr <= 40'(random.next());
+      ing_tag <= 16'(random.next());
+      ing_data[63:0] <= random.next();
+    end
+  end
+
+  // Device-read driver
+  always @(posedge clk_core) begin
+    if (drd_valid && drd_ready && read_queue.size() > 0) begin
+      queued_ids.delete(read_queue[0].device_id);
+      void'(read_queue.pop_front());
+    end
+    if (read_pause) begin
+      drd_valid <= 1'b0;
+    end else if (drd_valid && !drd_ready) begin
+    end else if (read_queue.size() > 0 && read_queue[0].release_cycle <= cycle && random.chance(read_percent)) begin
+      drd_valid <= 1'b1;
+      drd_addr <= read_queue[0].address;
+      drd_id <= read_queue[0].device_id;
+    end else begin
+      drd_valid <= 1'b0;
+      drd_addr <= 40'(random.next());
+      drd_id <= 8'(random.next());
+    end
+  end
+
+  // Completion port
+  always @(posedge clk_core)
+    cpl_ready <= !cpl_hold && random.chance(cpl_ready_percent);
+
+  // Pass-through stimulus and check
+  logic [559:0] pass_history[$];
+  int pass_delay = -1;
+  int pass_cycles = 0;
+
+  always @(posedge clk_core) begin
+    automatic logic [559:0] value;
+    for (int part = 0; part < 9; part++)
+      value[64*part +: 64] = random.next();
+    pt_in_data <= value;
+    scan_in <= 4'(random.next());
+    scan_slice_in <= random.next();
+    pass_history.push_front(pt_in_data);
+    if (pass_history.size() > 8)
+      void'(pass_history.pop_back());
+    pass_cycles++;
+    if (pass_cycles > 10) begin
+      automatic int delay = -1;
+      for (int index = 0; index < pass_history.size(); index++)
+        if (pass_history[index] == pt_out_data && delay < 0)
+          delay = index;
+      if (delay != 3)
+        fail($sformatf("pass-through output matches the input of %0d cycles before, expected 3", delay));
+      pass_delay = delay;
+    end
+  end
+
+  // Reset windows seen at the pins
+  int core_low = 0;
+  int core_high = 0;
+  int core_last_low = 0;
+  int ctrl_low = 0;
+  int ctrl_high = 0;
+  int ctrl_last_low = 0;
+  bit core_quarantine = 1'b1;
+  bit monitor_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low <= core_low + 1;
+      core_high <= 0;
+    end else begin
+      if (core_high == 0)
+        core_last_low <= core_low;
+      core_low <= 0;
+      core_high <= core_high + 1;
+    end
+    // The control clock runs only while the core is out of reset
+    if (!rst_ctrl_n) begin
+      if (rst_core_n && core_high > 4)
+        ctrl_low <= ctrl_low + 1;
+      ctrl_high <= 0;
+    end else begin
+      if (ctrl_high == 0)
+        ctrl_last_low <= ctrl_low;
+      ctrl_low <= 0;
+      ctrl_high <= ctrl_high + 1;
+    end
+  end
+
+  function automatic bit core_in_reset();
+    return core_low >= 5 || (rst_core_n && core_high <= 2 && core_last_low >= 5);
+  endfunction
+
+  function automatic bit ctrl_in_reset();
+    return (ctrl_low >= 8 || (rst_ctrl_n && ctrl_high <= 3 && ctrl_last_low >= 8)) && !core_in_reset();
+  endfunction
+
+  // Previous-cycle outputs for the hold rules
+  logic previous_cpl_valid = 1'b0;
+  logic previous_cpl_ready;
+  logic [15:0] previous_cpl_tag;
+  logic previous_inv_valid = 1'b0;
+  logic previous_inv_ready;
+  logic [45:12] previous_inv_page;
+  logic [7:0] previous_wr_valid = '0;
+  logic [7:0] previous_wr_ready;
+  logic [7:0][329:0] previous_wr_payload;
+  logic [7:0] previous_rd_valid = '0;
+  logic [7:0] previous_rd_ready;
+  logic [7:0][52:0] previous_rd_payload;
+  logic previous_ctl_phase = 1'b0;
+  int phase_checks = 0;
+
+  function automatic void model_errors();
+    if (model.errors.size() > 0)
+      fail(model.errors[0]);
+  endfunction
+
+  // Transaction monitor
+  // Every handshake goes to the model in one fixed order per cycle, so that a
+  // line write, an acknowledge and a completion in one cycle are judged alike
+  // in every simulator.
+  always @(posedge clk_core) begin
+    model.cycle = cycle;
+
+    if (monitor_on && !core_in_reset()) begin
+      if ($isunknown({ing_ready, drd_ready, cpl_valid, inv_valid, mc_wr_valid, mc_rd_valid, ctl_phase}))
+        fail("unknown value on a ready or valid output");
+      if (cpl_valid && $isunknown(cpl_tag))
+        fail("unknown completion tag");
+      if (inv_valid && $isunknown(inv_page))
+        fail("unknown invalidate page");
+    end
+
+    // Ports held idle in a core reset
+    if (monitor_on && core_in_reset()) begin
+      if (ing_ready !== 1'b0 || drd_ready !== 1'b0)
+        fail("ingress or device-read port ready during core reset");
+      if (cpl_valid !== 1'b0 || inv_valid !== 1'b0)
+        fail("completion or invalidate valid during core reset");
+      if (mc_wr_valid !== '0 || mc_rd_valid !== '0)
+        fail("memory request valid during core reset");
+      if (ctl_phase !== 1'b0)
+        fail("ctl_phase toggles while the core is in reset");
+    end
+
+    // Hold rules of the outputs
+    if (monitor_on && !core_quarantine && !core_in_reset()) begin
+      if (previous_cpl_valid && !previous_cpl_ready && (!cpl_valid || cpl_tag != previous_cpl_tag))
+        fail("completion dropped or changed before it was taken");
+      if (previous_inv_valid && !previous_inv_ready && (!inv_valid || inv_page != previous_inv_page))
+        fail("invalidate dropped or changed before it was taken");
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (previous_wr_valid[slice] && !previous_wr_ready[slice]
+            && (!mc_wr_valid[slice] || {mc_wr_addr[slice], mc_wr_data[slice], mc_wr_mask[slice], mc_wr_last[slice]} != previous_wr_payload[slice]))
+          fail($sformatf("slice %0d memory write beat dropped or changed before it was taken", slice));
+        if (previous_rd_valid[slice] && !previous_rd_ready[slice]
+            && (!mc_rd_valid[slice] || {mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]} != previous_rd_payload[slice]))
+          fail($sformatf("slice %0d memory read dropped or changed before it was taken", slice));
+      end
+    end
+    previous_cpl_valid <= cpl_valid;
+    previous_cpl_ready <= cpl_ready;
+    previous_cpl_tag <= cpl_tag;
+    previous_inv_valid <= inv_valid;
+    previous_inv_ready <= inv_ready;
+    previous_inv_page <= inv_page;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      previous_wr_valid[slice] <= mc_wr_valid[slice];
+      previous_wr_ready[slice] <= mc_wr_ready[slice];
+      previous_wr_payload[slice] <= {mc_wr_addr[slice], mc_wr_data[slice], mc_wr_mask[slice], mc_wr_last[slice]};
+      previous_rd_valid[slice] <= mc_rd_valid[slice];
+      previous_rd_ready[slice] <= mc_rd_ready[slice];
+      previous_rd_payload[slice] <= {mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]};
+    end
+
+    // Control clock phase
+    if (monitor_on && core_high > 8) begin
+      if (ctl_phase === previous_ctl_phase)
+        fail("ctl_phase does not alternate");
+      phase_checks++;
+    end
+    previous_ctl_phase <= ctl_phase;
+
+    if (monitor_on && !core_quarantine) begin
+
+      // Ingress
+      if (ing_valid && ing_ready) begin
+        if (trace)
+          $display("%0d ingress %h tag %h", cycle, ing_addr, ing_tag);
+        model.write_accepted(ing_addr, ing_tag, ing_data);
+        ingress_accepts++;
+        ingress_accepts_slice[slice_of(ing_addr)]++;
+      end
+
+      // Device reads
+      if (drd_valid && drd_ready) begin
+        if (trace)
+          $display("%0d device read %h id %h", cycle, drd_addr, drd_id);
+        model.read_accepted(drd_addr, drd_id);
+        read_accepts++;
+        read_accepts_slice[slice_of(drd_addr)]++;
+      end
+
+      // Memory reads
+      for (int slice = 0; slice < SLICES; slice++)
+        if (mc_rd_valid[slice] && mc_rd_ready[slice]) begin
+          if (!mc_rd_user[slice][8] && mc_rd_id[slice] != REFILL_ID) begin
+            automatic logic [45:12] page = page_of(line_address(3'(slice), mc_rd_addr[slice]));
+            assert (model.device_biased(page) && !(model.flips.exists(page) && model.flips[page].presented_cycle >= 0))
+            else fail($sformatf("cacheable device read to page %h, which is host-biased or flipping", page));
+          end
+          if (trace)
+            $display("%0d slice %0d read %h id %0d user %h", cycle, slice, mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]);
+          model.memory_read(slice, mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]);
+          if (mc_rd_id[slice] == REFILL_ID)
+            refills_seen[{3'(slice), mc_rd_addr[slice]}] = cycle;
+          else begin
+            read_issue_cycle[mc_rd_user[slice][7:0]] = cycle;
+            read_issue_uncached[mc_rd_user[slice][7:0]] = mc_rd_user[slice][8];
+          end
+        end
+
+      // Memory writes, two beats each
+      for (int slice = 0; slice < SLICES; slice++)
+        if (mc_wr_valid[slice] && mc_wr_ready[slice]) begin
+          if (!mc_wr_last[slice]) begin
+            if (first_beat_seen[slice])
+              fail($sformatf("slice %0d memory write with three beats", slice));
+            first_beat_seen[slice] = 1'b1;
+            first_beat_data[slice] = mc_wr_data[slice];
+            first_beat_mask[slice] = mc_wr_mask[slice];
+            first_beat_addr[slice] = mc_wr_addr[slice];
+          end else begin
+            if (!first_beat_seen[slice])
+              fail($sformatf("slice %0d memory write of one beat", slice));
+            if (first_beat_addr[slice] != mc_wr_addr[slice])
+              fail($sformatf("slice %0d memory write beats with addresses %h and %h", slice, first_beat_addr[slice], mc_wr_addr[slice]));
+            first_beat_seen[slice] = 1'b0;
+            if (trace)
+              $display("%0d slice %0d write %h mask %b", cycle, slice, mc_wr_addr[slice], {mc_wr_mask[slice], first_beat_mask[slice]});
+            model.memory_write(slice, mc_wr_addr[slice], {mc_wr_data[slice], first_beat_data[slice]}, {mc_wr_mask[slice], first_beat_mask[slice]});
+          end
+        end
+
+      // Invalidates
+      if (inv_valid && !inv_presented) begin
+        if (trace)
+          $display("%0d invalidate %h", cycle, inv_page);
+        model.invalidate_presented(inv_page);
+        inv_presented = 1'b1;
+      end
+      if (inv_valid && inv_ready) begin
+        model.invalidate_accepted(inv_page);
+        inv_presented = 1'b0;
+      end
+      if (inv_ack) begin
+        if (trace)
+          $display("%0d inv_ack", cycle);
+        model.invalidate_ack();
+      end
+
+      // Read completions from our controllers
+      for (int slice = 0; slice < SLICES; slice++)
+        if (mc_rdc_valid[slice]) begin
+          if (!completion_beat[slice]) begin
+            completion_beat[slice] = 1'b1;
+            completion_id[slice] = mc_rdc_id[slice];
+          end else begin
+            completion_beat[slice] = 1'b0;
+            if (trace)
+              $display("%0d slice %0d read done id %0d", cycle, slice, completion_id[slice]);
+            model.memory_read_done(slice, completion_id[slice]);
+          end
+        end
+
+      // Completions
+      if (cpl_valid && cpl_ready) begin
+        if (trace)
+          $display("%0d completion %h", cycle, cpl_tag);
+        model.completion(cpl_tag);
+      end
+
+      model_errors();
+    end
+  end
+
+  // Control port rules, judged at control clock edges
+  bit axi_write_busy = 1'b0;
+  bit axi_read_busy = 1'b0;
+  bit axi_abort = 1'b0;
+  bit axi_plain = 1'b0;
+  logic [35:0] previous_axi_outputs;
+  logic previous_bvalid = 1'b0;
+  logic previous_bready;
+  logic [1:0] previous_bresp;
+  logic previous_rvalid = 1'b0;
+  logic previous_rready;
+  logic [33:0] previous_rpayload;
+  int control_edges = 0;
+
+  always @(posedge clk_core) begin
+    automatic logic [35:0] axi_outputs = {ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid, ctl_rdata[31:1]};
+    if (monitor_on && ctrl_in_reset()) begin
+      if ({ctl_awready, ctl_wready, ctl_bvalid, ctl_arready, ctl_rvalid} !== '0)
+        fail("control port ready or valid during control reset");
+    end
+    if (monitor_on && !core_in_reset() && !ctrl_in_reset() && rst_ctrl_n && ctl_phase === 1'b1) begin
+      control_edges++;
+
+      // Outputs change only at control clock edges
+      if (control_edges > 2 && axi_outputs !== previous_axi_outputs)
+        fail("control port output changed between control clock edges, so ctl_phase is off");
+      if (ctl_bvalid && !axi_write_busy)
+        fail("write response with no write outstanding");
+      if (ctl_rvalid && !axi_read_busy)
+        fail("read response with no read outstanding");
+      if (previous_bvalid && !previous_bready && (!ctl_bvalid || ctl_bresp != previous_bresp))
+        fail("write response dropped before it was taken");
+      if (previous_rvalid && !previous_rready && (!ctl_rvalid || {ctl_rdata, ctl_rresp} != previous_rpayload))
+        fail("read data dropped or changed before it was taken");
+      previous_bvalid <= ctl_bvalid;
+      previous_bready <= ctl_bready;
+      previous_bresp <= ctl_bresp;
+      previous_rvalid <= ctl_rvalid;
+      previous_rready <= ctl_rready;
+      previous_rpayload <= {ctl_rdata, ctl_rresp};
+    end
+    if (!rst_ctrl_n || core_in_reset()) begin
+      control_edges = 0;
+      previous_bvalid <= 1'b0;
+      previous_rvalid <= 1'b0;
+    end
+    previous_axi_outputs <= axi_outputs;
+  end
+
+  // Control port driver
+  // Outputs are sampled at the end of a cycle with ctl_phase high, and inputs
+  // change 0.1 ns after that edge. The delay keeps the new inputs away from
+  // the divided clock, which rises a delta after clk_core in simulation.
+  task automatic wait_control_edge();
+    do
+      @(posedge clk_core);
+    while (ctl_phase !== 1'b1);
+  endtask
+
+  task automatic drive_point();
+    #0.1;
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input bit wait_response = 1'b1);
+    int address_delay = (!axi_plain && random.chance(30)) ? random.range(1, 2) : 0;
+    int data_delay = (!axi_plain && random.chance(30)) ? random.range(1, 2) : 0;
+    int response_delay = (!axi_plain && random.chance(30)) ? random.range(1, 3) : 0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit response_done = 1'b0;
+    int edges = 0;
+    axi_write_busy = 1'b1;
+    wait_control_edge();
+    drive_point();
+    ctl_awaddr = address;
+    ctl_wdata = data;
+    ctl_wstrb = strobe;
+    ctl_awvalid = (address_delay == 0);
+    ctl_wvalid = (data_delay == 0);
+    ctl_bready = (response_delay == 0);
+    while (!response_done) begin
+      wait_control_edge();
+      if (ctl_bvalid && !(address_done && data_done))
+        fail($sformatf("write response to %h before its address and data were taken", address));
+      if (ctl_bvalid && ctl_bready) begin
+        response_done = 1'b1;
+        if (ctl_bresp != 2'b00)
+          fail($sformatf("write to %h answered %0d", address, ctl_bresp));
+      end
+      if (ctl_awvalid && ctl_awready)
+        address_done = 1'b1;
+      if (ctl_wvalid && ctl_wready)
+        data_done = 1'b1;
+      edges++;
+      if (edges > 100 && !axi_abort)
+        fail($sformatf("control write to %h not answered", address));
+      drive_point();
+      ctl_awvalid = !address_done && edges >= address_delay;
+      ctl_wvalid = !data_done && edges >= data_delay;
+      ctl_bready = !response_done && edges >= response_delay;
+      if (address_done)
+        ctl_awaddr = 12'(random.next());
+      if (data_done) begin
+        ctl_wdata = 32'(random.next());
+        ctl_wstrb = 4'(random.next());
+      end
+      if (axi_abort) begin
+        ctl_awvalid = 1'b0;
+        ctl_wvalid = 1'b0;
+        ctl_bready = 1'b0;
+        break;
+      end
+      if (!wait_response && address_done && data_done)
+        break;
+    end
+    axi_write_busy = !response_done && !axi_abort;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    int response_delay = random.chance(30) ? random.range(1, 3) : 0;
+    bit address_done = 1'b0;
+    bit response_done = 1'b0;
+    int edges = 0;
+    axi_read_busy = 1'b1;
+    wait_control_edge();
+    drive_point();
+    ctl_araddr = address;
+    ctl_arvalid = 1'b1;
+    ctl_rready = (response_delay == 0);
+    while (!response_done) begin
+      wait_control_edge();
+      if (ctl_rvalid && !address_done)
+        fail($sformatf("read data for %h before its address was taken", address));
+      if (ctl_rvalid && ctl_rready) begin
+        response_done = 1'b1;
+        data = ctl_rdata;
+        if (ctl_rresp != 2'b00)
+          fail($sformatf("read of %h answered %0d", address, ctl_rresp));
+      end
+      if (ctl_arvalid && ctl_arready)
+        address_done = 1'b1;
+      edges++;
+      if (edges > 100)
+        fail($sformatf("control read of %h not answered", address));
+      drive_point();
+      ctl_arvalid = !address_done;
+      ctl_rready = !response_done && edges >= response_delay;
+      if (address_done)
+        ctl_araddr = 12'(random.next());
+    end
+    axi_read_busy = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    axi_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %s (%h) reads %h, expected %h", name, address, value, expected));
+  endtask
+
+  // Traffic helpers
+  function automatic logic [15:0] new_tag();
+    while (model.tag_lines.exists(next_tag) || queued_tags.exists(next_tag))
+      next_tag++;
+    queued_tags[next_tag] = 1'b1;
+    return next_tag++;
+  endfunction
+
+  function automatic logic [7:0] new_device_id();
+    while (model.reads.exists(next_device_id) || queued_ids.exists(next_device_id))
+      next_device_id++;
+    queued_ids[next_device_id] = 1'b1;
+    return next_device_id++;
+  endfunction
+
+  function automatic void send_write(logic [45:6] address, longint release_cycle = 0);
+    write_item_t item;
+    item.address = address;
+    item.tag = new_tag();
+    item.data = random.line_data();
+    item.data[31:0] = 32'(write_serial++);
+    item.release_cycle = release_cycle;
+    write_queue.push_back(item);
+  endfunction
+
+  function automatic logic [7:0] send_read(logic [45:6] address, longint release_cycle = 0);
+    read_item_t item;
+    item.address = address;
+    item.device_id = new_device_id();
+    item.release_cycle = release_cycle;
+    read_queue.push_back(item);
+    return item.device_id;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle < target)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_quiet(int limit = 4000);
+    longint start = cycle;
+    while (write_queue.size() != 0 || read_queue.size() != 0 || ing_valid || drd_valid || !model.quiet()) begin
+      @(posedge clk_core);
+      if (cycle - start > limit)
+        fail($sformatf("traffic not finished after %0d cycles: %0d writes and %0d reads queued, %s", limit, write_queue.size(), read_queue.size(), model.pending_summary()));
+    end
+    wait_cycles(8);
+    if (!model.quiet())
+      fail($sformatf("traffic after quiet: %s", model.pending_summary()));
+  endtask
+
+  // Bias tables in memory
+  function automatic void set_bias(int slice, logic [36:0] base, logic [25:0] block, logic [31:0] bias, int error_kind = 0);
+    logic [71:0] word = encode_word({32'h0, bias});
+    case (error_kind)
+      1: word = flip_codeword_position(word, 3 + 2 * slice);
+      2: word = flip_codeword_position(word, 4);
+      3: word = flip_codeword_position(flip_codeword_position(word, 5), 9 + slice);
+      default: ;
+    endcase
+    memory().write_word(3'(slice), base + 37'(block >> 3), int'(block[2:0]), word);
+  endfunction
+
+  function automatic logic [36:0] first_base(int slice);
+    return 37'h0_8000_0000 + 37'h0_0012_3400 * 37'(slice + 1) + 37'(3 * slice);
+  endfunction
+
+  function automatic void load_standard_tables();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [36:0] base = first_base(slice);
+      set_bias(slice, base, HOST_BLOCK, 32'h0);
+      set_bias(slice, base, DEVICE_BLOCK, 32'hFFFF_FFFF);
+      set_bias(slice, base, MIXED_BLOCK, MIXED_BIAS);
+      set_bias(slice, base + SECOND_TABLE_OFFSET, HOST_BLOCK, 32'h0);
+      set_bias(slice, base + SECOND_TABLE_OFFSET, DEVICE_BLOCK, 32'hFFFF_FFFF);
+      set_bias(slice, base + SECOND_TABLE_OFFSET, MIXED_BLOCK, ~MIXED_BIAS);
+    end
+  endfunction
+
+  // Configuration through the registers
+  task automatic program_slice(int slice, bit enable, logic [36:0] base, bit all = 1'b1);
+    axi_write(slice_register(slice, REG_BASE_LO), base[31:0]);
+    if (all || base_high_written[slice] != base[36:32])
+      axi_write(slice_register(slice, REG_BASE_HI), 32'(base[36:32]));
+    base_high_written[slice] = base[36:32];
+    axi_write(slice_register(slice, REG_CTRL), 32'(enable));
+  endtask
+
+  function automatic logic [11:0] slice_register(int slice, int offset);
+    return 12'(12'h100 + 12'h40 * slice + offset);
+  endfunction
+
+  task automatic wait_slice_status(logic [7:0] ready_mask, logic [7:0] ready, logic [7:0] empty_mask, logic [7:0] empty,
+                                   int limit = 1500);
+    logic [31:0] value;
+    longint start = cycle;
+    forever begin
+      axi_read(REG_SLICE_STATUS, value);
+      if ((value[7:0] & ready_mask) == (ready & ready_mask) && (value[15:8] & empty_mask) == (empty & empty_mask))
+        break;
+      if (cycle - start > limit)
+        fail($sformatf("SLICE_STATUS %h, waiting for ready %h/%h and empty %h/%h", value, ready, ready_mask, empty, empty_mask));
+    end
+  endtask
+
+  task automatic apply_slices(logic [7:0] mask);
+    axi_write(REG_APPLY, 32'(mask));
+  endtask
+
+  task automatic configure_all();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      configured_base[slice] = first_base(slice);
+      base_high_written[slice] = 5'h0;
+      program_slice(slice, 1'b1, configured_base[slice], 1'b0);
+    end
+    apply_slices(8'hFF);
+    for (int slice = 0; slice < SLICES; slice++)
+      model.apply(slice, 1'b1, configured_base[slice], 1'b1);
+    wait_slice_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
+  endtask
+
+  // Counters and status against the model, with every slice quiet
+  bit full_counters = 1'b1;
+  bit status_per_slice = 1'b0;
+
+  task automatic check_counters();
+    logic [7:0] enabled;
+    wait_cycles(8);
+    for (int slice = 0; slice < SLICES; slice++)
+      enabled[slice] = model.enabled[slice];
+    expect_register(REG_SLICE_STATUS, {16'h0, 8'hFF, enabled}, "SLICE_STATUS");
+    if (!full_counters)
+      return;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (status_per_slice)
+        expect_register(slice_register(slice, REG_STATUS), {30'h0, 1'b1, model.enabled[slice]}, $sformatf("STATUS%0d", slice));
+      expect_register(slice_register(slice, REG_WRITES), 32'(16'(model.writes_count[slice])), $sformatf("WRITES%0d", slice));
+      expect_register(slice_register(slice, REG_MERGES), 32'(16'(model.writes_count[slice] - model.drains_count[slice])), $sformatf("MERGES%0d", slice));
+      expect_register(slice_register(slice, REG_FLIPS), 32'(16'(model.flips_count[slice])), $sformatf("FLIPS%0d", slice));
+      if (model.ecc_known[slice])
+        expect_register(slice_register(slice, REG_ECC), {16'h0, 8'(model.ecc_uncorrectable[slice]), 8'(model.ecc_corrected[slice])}, $sformatf("ECC%0d", slice));
+    end
+  endtask
+
+  // Reset pulses
+  task automatic start_core_reset();
+    @(negedge clk_core);
+    ingress_pause = 1'b1;
+    read_pause = 1'b1;
+    @(negedge clk_core);
+    write_queue.delete();
+    read_queue.delete();
+    queued_tags.delete();
+    queued_ids.delete();
+    core_quarantine = 1'b1;
+    rst_core_n = 1'b0;
+    model.core_reset();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      first_beat_seen[slice] = 1'b0;
+      completion_beat[slice] = 1'b0;
+    end
+    inv_presented = 1'b0;
+  endtask
+
+  task automatic end_core_reset();
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_quarantine = 1'b0;
+    ingress_pause = 1'b0;
+    read_pause = 1'b0;
+  endtask
+
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    rst_sens_n = 1'b0;
+    core_quarantine = 1'b1;
+    wait_cycles(6);
+    monitor_on = 1'b1;
+    wait_cycles(60);
+
+    // The control reset must outlast the core reset by four control cycles,
+    // because the control clock stops while the core is in reset.
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    core_quarantine = 1'b0;
+    wait_cycles(24);
+    @(negedge clk_core);
+    rst_sens_n = 1'b1;
+    rst_ctrl_n = 1'b1;
+    wait_cycles(12);
+  endtask
+
+  // Start of every test
+  task automatic start_test();
+    logic [31:0] value;
+    reset_all();
+    expect_register(REG_ID, ID_VALUE, "ID");
+    axi_read(REG_SLICE_STATUS, value);
+    if (value[7:0] != 8'h00)
+      fail($sformatf("slices ready after reset (SLICE_STATUS %h)", value));
+    configure_all();
+  endtask
+
+  // End of every test
+  task automatic finish_test();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_ready_percent[slice] = 100;
+      read_ready_percent[slice] = 100;
+    end
+    write_hold = '0;
+    read_hold = '0;
+    inv_hold = 1'b0;
+    inv_ready_percent = 100;
+    cpl_hold = 1'b0;
+    cpl_ready_percent = 100;
+    ingress_percent = 100;
+    read_percent = 100;
+    wait_quiet(6000);
+    check_counters();
+    model.check_memory();
+    model_errors();
+    if (phase_checks == 0)
+      fail("ctl_phase never checked");
+  endtask
+
+  // Measured ingress rate over a window
+  task automatic measure_rate(longint start, int length, output int rate);
+    longint first;
+    wait_until_cycle(start);
+    first = ingress_accepts;
+    wait_until_cycle(start + length);
+    rate = int'((ingress_accepts - first) * 1000 / length);
+  endtask
+
+  // Random traffic over a pool of blocks
+  logic [25:0] traffic_blocks[$];
+  int traffic_pages = 16;
+  int traffic_lines = 4;
+  logic [7:0] traffic_slices = 8'hFF;
+  int traffic_limit = 20;
+
+  function automatic int pick_slice(logic [7:0] slices);
+    int choices[$];
+    for (int slice = 0; slice < SLICES; slice++)
+      if (slices[slice])
+        choices.push_back(slice);
+    return choices[random.below(choices.size())];
+  endfunction
+
+  function automatic logic [45:6] random_address(int slice);
+    logic [25:0] block = traffic_blocks[random.below(traffic_blocks.size())];
+    return make_address(3'(slice), block, 5'(random.below(traffic_pages)), 6'(random.below(traffic_lines)));
+  endfunction
+
+  task automatic random_traffic(int cycles, int write_percent, int read_percent);
+    repeat (cycles) begin
+      @(posedge clk_core);
+      if (write_queue.size() < 3 && random.chance(write_percent)) begin
+        int slice = pick_slice(traffic_slices);
+        if (model.outstanding_tags[slice] < traffic_limit)
+          send_write(random_address(slice));
+      end
+      if (read_queue.size() < 2 && random.chance(read_percent)) begin
+        int slice = pick_slice(traffic_slices);
+        if (model.reads_in_flight[slice] < traffic_limit)
+          void'(send_read(random_address(slice)));
+      end
+    end
+  endtask
+
+  // Installs a block in every slice through a write to its page 0
+  task automatic warm_block(logic [25:0] block);
+    for (int slice = 0; slice < SLICES; slice++)
+      send_write(make_address(3'(slice), block, 5'd0, 6'd63));
+    wait_quiet();
+  endtask
+
+  // Sustained writes over all eight slices
+  task automatic test_workload();
+    int rate;
+    longint start;
+    int total = 1400;
+    start_test();
+    warm_block(HOST_BLOCK);
+    for (int slice = 0; slice < SLICES; slice++)
+      void'(send_read(make_address(3'(slice), DEVICE_BLOCK, 5'd31, 6'd0)));
+    wait_quiet();
+
+    start = cycle + 2;
+    for (int index = 0; index < total; index++) begin
+      int line = index / SLICES;
+      send_write(make_address(3'(index % SLICES), HOST_BLOCK, 5'(line / 64), 6'(line % 64)));
+    end
+    for (int index = 0; index < total / 40; index++) begin
+      logic [25:0] block = (index % 2 == 1) ? DEVICE_BLOCK : HOST_BLOCK;
+      void'(send_read(make_address(3'(index % SLICES), block, 5'(index % 32), 6'(index % 64)), start + 40 * index));
+    end
+    measure_rate(start + 300, 1000, rate);
+    $display("FIGURE ingress_lines_per_kcycle %0d", rate);
+    if (rate < 1000)
+      fail($sformatf("ingress rate %0d lines per 1000 cycles, below one line per cycle", rate));
+  endtask
+
+  // Writes rotating over two and four slices
+  task automatic test_rotate();
+    int counts[2] = '{2, 4};
+    int members[2][4] = '{'{0, 1, 0, 0}, '{2, 3, 5, 6}};
+    int worst[2] = '{1000000, 1000000};
+    int rate;
+    longint start;
+    start_test();
+    warm_block(HOST_BLOCK);
+    full_counters = 1'b0;
+    for (int group = 0; group < 2; group++) begin
+      start = cycle + 2;
+      for (int index = 0; index < 500; index++) begin
+        int line = index / counts[group];
+        send_write(make_address(3'(members[group][index % counts[group]]), HOST_BLOCK, 5'(8 * group + (line / 64) % 8), 6'(line % 64)));
+      end
+      measure_rate(start + 100, 350, rate);
+      $display("rotation over %0d slices (%0d %0d %0d %0d): %0d lines per 1000 cycles", counts[group],
+               members[group][0], members[group][1], members[group][2], members[group][3], rate);
+      if (rate < worst[counts[group] / 4])
+        worst[counts[group] / 4] = rate;
+      wait_quiet();
+    end
+    start = cycle + 2;
+    for (int index = 0; index < 160; index++)
+      send_write(make_address(3'd4, HOST_BLOCK, 5'(24 + index / 64), 6'(index % 64)));
+    measure_rate(start + 40, 200, rate);
+    $display("writes to one slice alone: %0d lines per 1000 cycles", rate);
+    if (rate != 500)
+      fail($sformatf("writes to one slice taken at %0d per 1000 cycles, expected one every two cycles", rate));
+    wait_quiet();
+    $display("FIGURE rotate2_lines_per_kcycle %0d", worst[0]);
+    $display("FIGURE rotate4_lines_per_kcycle %0d", worst[1]);
+    if (worst[0] < 1000 || worst[1] < 1000)
+      fail("rotation over two or four slices below one line per cycle");
+  endtask
+
+  // Pass-through and invalidate latency
+  task automatic test_latency();
+    int worst = 0;
+    int other_than_seven = 0;
+    full_counters = 1'b0;
+    start_test();
+    $display("FIGURE passthrough_cycles %0d", pass_delay);
+    if (pass_delay != 3)
+      fail($sformatf("pass-through takes %0d cycles", pass_delay));
+    warm_block(MIXED_BLOCK);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      logic [45:6] address = make_address(3'(slice), MIXED_BLOCK, 5'(1 + 2 * slice), 6'(slice));
+      longint latency;
+      send_write(address);
+      wait_quiet();
+      if (!model.committed.exists(page_of(address)))
+        fail($sformatf("no flip of page %h", page_of(address)));
+      latency = model.committed[page_of(address)].presented_cycle - model.committed[page_of(address)].request_cycle;
+      $display("slice %0d hit to a device-biased page: inv_valid in cycle %0d", slice, latency);
+      if (latency != 7)
+        other_than_seven++;
+      if (latency > worst)
+        worst = int'(latency);
+    end
+    $display("FIGURE hit_invalidate_cycles %0d", worst);
+    if (worst > 10)
+      fail($sformatf("invalidate %0d cycles after ingress, more than 10", worst));
+    if (other_than_seven != 0)
+      fail($sformatf("%0d uncontended hits with inv_valid in a cycle other than 7", other_than_seven));
+  endtask
+
+  // Flips against device reads
+  task automatic test_flip();
+    longint start;
+    logic [7:0] waiting_read;
+    logic [45:6] address;
+    start_test();
+    warm_block(MIXED_BLOCK);
+    for (int slice = 0; slice < SLICES; slice++)
+      void'(send_read(make_address(3'(slice), DEVICE_BLOCK, 5'd31, 6'd0)));
+    wait_quiet();
+    model.flip_window = 1;
+
+    // Reads in flight when the flip starts
+    read_latency_min[2] = 60;
+    read_latency_max[2] = 80;
+    for (int line = 0; line < 3; line++)
+      void'(send_read(make_address(3'd2, MIXED_BLOCK, 5'd5, 6'(line))));
+    wait_cycles(12);
+    send_write(make_address(3'd2, MIXED_BLOCK, 5'd5, 6'd7));
+    wait_quiet();
+    read_latency_min[2] = 10;
+    read_latency_max[2] = 30;
+
+    // A read around the compare cycle, on slice 4 with the read port held
+    for (int offset = -3; offset <= 3; offset++)
+      for (int stall = 0; stall < 2; stall++) begin
+        int slice = 3 + stall;
+        start = cycle + 6;
+        send_write(make_address(3'(slice), DEVICE_BLOCK, 5'(offset + 3), 6'd0), start);
+        void'(send_read(make_address(3'(slice), DEVICE_BLOCK, 5'(offset + 3), 6'd1), start + offset));
+        if (stall == 1) begin
+          wait_until_cycle(start - 3);
+          read_hold[slice] = 1'b1;
+          wait_until_cycle(start + 12);
+          read_hold[slice] = 1'b0;
+        end
+        wait_quiet();
+      end
+
+    // Held reads wait for the page's lines under write back-pressure
+    ack_delay_min = 60;
+    ack_delay_max = 60;
+    start = cycle + 2;
+    for (int line = 0; line < 4; line++)
+      send_write(make_address(3'd4, MIXED_BLOCK, 5'd7, 6'(line)), start + 3 * line);
+    for (int line = 0; line < 4; line++)
+      void'(send_read(make_address(3'd4, MIXED_BLOCK, 5'd7, 6'(line)), start + 10 + 10 * line));
+    wait_until_cycle(start + 30);
+    write_hold[4] = 1'b1;
+    wait_until_cycle(start + 160);
+    write_ready_percent[4] = 20;
+    write_hold[4] = 1'b0;
+    wait_quiet();
+    write_ready_percent[4] = 100;
+
+    // Invalidate port held for 30 cycles
+    ack_delay_min = 8;
+    ack_delay_max = 12;
+    start = cycle + 2;
+    send_write(make_address(3'd5, MIXED_BLOCK, 5'd9, 6'd0), start);
+    send_write(make_address(3'd5, MIXED_BLOCK, 5'd9, 6'd1), start + 2);
+    void'(send_read(make_address(3'd5, MIXED_BLOCK, 5'd9, 6'd2), start + 12));
+    wait_until_cycle(start + 5);
+    inv_hold = 1'b1;
+    wait_until_cycle(start + 35);
+    inv_hold = 1'b0;
+    wait_quiet();
+
+    // Late acknowledge while other lines of the slice drain
+    ack_delay_min = 80;
+    ack_delay_max = 80;
+    start = cycle + 2;
+    send_write(make_address(3'd6, MIXED_BLOCK, 5'd11, 6'd0), start);
+    for (int line = 0; line < 8; line++)
+      send_write(make_address(3'd6, MIXED_BLOCK, 5'd0, 6'(8 + line)), start + 4 + 2 * line);
+    void'(send_read(make_address(3'd6, MIXED_BLOCK, 5'd11, 6'd1), start + 20));
+    wait_quiet();
+
+    // A read waiting for a tracker credit while its page flips
+    ack_delay_min = 50;
+    ack_delay_max = 50;
+    read_hold[1] = 1'b1;
+    for (int line = 0; line < TRACKER_DEPTH; line++)
+      void'(send_read(make_address(3'd1, DEVICE_BLOCK, 5'd20, 6'(line))));
+    wait_cycles(TRACKER_DEPTH + 40);
+    address = make_address(3'd1, DEVICE_BLOCK, 5'd21, 6'd0);
+    waiting_read = send_read(address);
+    wait_cycles(20);
+    send_write(make_address(3'd1, DEVICE_BLOCK, 5'd21, 6'd5));
+    wait_cycles(30);
+    read_hold[1] = 1'b0;
+    wait_quiet();
+    ack_delay_min = 8;
+    ack_delay_max = 12;
+    if (!read_issue_cycle.exists(waiting_read) || !model.committed.exists(page_of(address)))
+      fail("read behind the full tracker or its flip not seen");
+    if (!read_issue_uncached[waiting_read] || read_issue_cycle[waiting_read] <= model.committed[page_of(address)].ack_cycle)
+      fail("read that waited for a credit during the flip was not held until the flip committed");
+
+    // An acknowledge with no invalidate open is ignored
+    ack_delay_min = 60;
+    ack_delay_max = 60;
+    spurious_ack = 1'b1;
+    wait_cycles(1);
+    spurious_ack = 1'b0;
+    wait_cycles(4);
+    send_write(make_address(3'd7, MIXED_BLOCK, 5'd13, 6'd0));
+    wait_quiet();
+    ack_delay_min = 8;
+    ack_delay_max = 12;
+    model.flip_window = 0;
+  endtask
+
+  // Merging, tag lists, buffer full and drain order
+  task automatic test_merge();
+    longint start;
+    int taken;
+    start_test();
+    warm_block(HOST_BLOCK);
+
+    // Three lines ahead keep the drain busy, so the entry of the target line waits
+    write_hold[3] = 1'b1;
+    for (int line = 0; line < 3; line++)
+      send_write(make_address(3'd3, HOST_BLOCK, 5'd1, 6'(line)));
+    wait_cycles(30);
+    start = cycle;
+    for (int index = 0; index < 6; index++)
+      send_write(make_address(3'd3, HOST_BLOCK, 5'd2, 6'd5), start + 3 * index);
+    wait_cycles(50);
+    write_hold[3] = 1'b0;
+    wait_quiet();
+    if (model.writes_count[3] - model.drains_count[3] != 6 - (6 + TAGS_PER_ENTRY - 1) / TAGS_PER_ENTRY)
+      fail($sformatf("slice 3 merged %0d of six writes to one line", model.writes_count[3] - model.drains_count[3]));
+    expect_register(slice_register(3, REG_MERGES), 32'(6 - (6 + TAGS_PER_ENTRY - 1) / TAGS_PER_ENTRY), "MERGES3");
+
+    // A second write to a line that is draining takes its own entry
+    write_hold[5] = 1'b1;
+    send_write(make_address(3'd5, HOST_BLOCK, 5'd3, 6'd9));
+    wait_cycles(30);
+    send_write(make_address(3'd5, HOST_BLOCK, 5'd3, 6'd9));
+    send_write(make_address(3'd5, HOST_BLOCK, 5'd3, 6'd9), cycle + 4);
+    wait_cycles(30);
+    write_hold[5] = 1'b0;
+    wait_quiet();
+
+    // A write reaching the match in the cycle the drain selects its line
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [45:6] ahead = make_address(3'd4, HOST_BLOCK, 5'd4, 6'(offset));
+      logic [45:6] target = make_address(3'd4, HOST_BLOCK, 5'd5, 6'(offset));
+      write_hold[4] = 1'b1;
+      send_write(ahead);
+      wait_cycles(8);
+      send_write(target);
+      wait_cycles(10);
+      start = cycle;
+      send_write(target, start + offset);
+      wait_until_cycle(start + 6);
+      write_hold[4] = 1'b0;
+      wait_quiet();
+    end
+
+    // A full write buffer stops the port through the credits
+    write_hold[6] = 1'b1;
+    taken = ingress_accepts_slice[6];
+    for (int index = 0; index < MERGE_ENTRIES + 8; index++)
+      send_write(make_address(3'd6, HOST_BLOCK, 5'(6 + index / 64), 6'(index % 64)));
+    wait_cycles(150);
+    taken = ingress_accepts_slice[6] - taken;
+    $display("slice 6 took %0d writes with its drain stopped", taken);
+    if (taken != MERGE_ENTRIES + 2)
+      fail($sformatf("%0d writes taken for a slice with %0d buffer entries and a two-entry port", taken, MERGE_ENTRIES));
+    if (ing_ready)
+      fail("ingress ready while the port holds writes for a full slice");
+    write_hold[6] = 1'b0;
+    wait_quiet();
+  endtask
+
+  // Bias refills: check-bit errors, waiting table writes, flips
+  task automatic test_refill();
+    logic [25:0] corrected_data = 26'h000_0041;
+    logic [25:0] corrected_check = 26'h000_0052;
+    logic [25:0] uncorrectable = 26'h000_0063;
+    logic [25:0] pending_block = 26'h000_0074;
+    logic [25:0] flip_block = 26'h000_0085;
+    logic [39:0] refill_key;
+    logic [7:0] other_read;
+    longint evicted;
+    start_test();
+    set_bias(1, configured_base[1], corrected_data, 32'h0000_00F0, 1);
+    set_bias(1, configured_base[1], corrected_check, 32'h0, 2);
+    set_bias(1, configured_base[1], uncorrectable, 32'h0000_000F, 3);
+    set_bias(7, configured_base[7], pending_block, 32'h0000_0004);
+    set_bias(0, configured_base[0], flip_block, 32'h0000_0010);
+    for (int tag = 1; tag <= 4; tag++)
+      set_bias(0, configured_base[0], {18'(tag), flip_block[7:0]}, 32'hFFFF_FFF0 ^ 32'(tag << 8));
+
+    // Correctable and uncorrectable table words
+    send_write(make_address(3'd1, corrected_data, 5'd1, 6'd0));
+    send_write(make_address(3'd1, corrected_data, 5'd5, 6'd0));
+    send_write(make_address(3'd1, corrected_check, 5'd3, 6'd0));
+    send_write(make_address(3'd1, uncorrectable, 5'd8, 6'd0));
+    send_write(make_address(3'd1, uncorrectable, 5'd9, 6'd0));
+    wait_quiet();
+    if (model.ecc_corrected[1] != 2 || model.ecc_uncorrectable[1] != 1 || !model.ecc_known[1])
+      fail("refills of the check-bit error blocks not seen as planned");
+    expect_register(slice_register(1, REG_ECC), 32'h0000_0102, "ECC1");
+
+    // Evict the rewritten block, then use it again
+    evicted = cycle;
+    for (int tag = 1; tag <= 4; tag++)
+      void'(send_read(make_address(3'd1, {18'(tag), uncorrectable[7:0]}, 5'd0, 6'd0)));
+    wait_quiet();
+    send_write(make_address(3'd1, uncorrectable, 5'd10, 6'd0));
+    send_write(make_address(3'd1, uncorrectable, 5'd9, 6'd1));
+    wait_quiet();
+    refill_key = {3'd1, configured_base[1] + 37'(uncorrectable >> 3)};
+    if (!refills_seen.exists(refill_key) || refills_seen[refill_key] < evicted)
+      fail("rewritten table word never read again");
+    expect_register(slice_register(1, REG_ECC), 32'h0000_0102, "ECC1 after the rewrite");
+
+    // Four blocks through one set evict the first two
+    for (int tag = 0; tag < 4; tag++) begin
+      void'(send_read(make_address(3'd6, {18'(tag), 8'h96}, 5'd0, 6'd0)));
+      wait_quiet();
+    end
+    evicted = cycle;
+    for (int tag = 0; tag < 2; tag++)
+      void'(send_read(make_address(3'd6, {18'(tag), 8'h96}, 5'd1, 6'd0)));
+    wait_quiet();
+    for (int tag = 0; tag < 2; tag++) begin
+      refill_key = {3'd6, configured_base[6] + 37'({18'(tag), 8'h96} >> 3)};
+      if (!refills_seen.exists(refill_key) || refills_seen[refill_key] < evicted)
+        fail($sformatf("block %0d of set 96 still cached after four blocks went through its set", tag));
+    end
+
+    // Refills of the same set while a flip is under way
+    void'(send_read(make_address(3'd0, flip_block, 5'd0, 6'd0)));
+    wait_quiet();
+    ack_delay_min = 400;
+    ack_delay_max = 400;
+    send_write(make_address(3'd0, flip_block, 5'd4, 6'd0));
+    wait_cycles(20);
+    for (int tag = 1; tag <= 4; tag++)
+      void'(send_read(make_address(3'd0, {18'(tag), flip_block[7:0]}, 5'd0, 6'd0)));
+    begin
+      longint limit = cycle + 400;
+      while (read_queue.size() != 0 || model.reads.size() != 0) begin
+        @(posedge clk_core);
+        if (cycle > limit)
+          fail("reads on slice 0 not finished");
+      end
+    end
+    if (!model.flips.exists(page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))))
+      fail("flip on slice 0 ended before the refills of its set");
+
+    // The flip's block is still cached, so a read of its host-biased page goes out at once
+    other_read = send_read(make_address(3'd0, flip_block, 5'd0, 6'd1));
+    evicted = cycle;
+    wait_quiet();
+    if (evicted + 60 > model.committed[page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))].ack_cycle)
+      fail("flip on slice 0 ended too soon to judge the read of its block");
+    if (!read_issue_cycle.exists(other_read)
+        || read_issue_cycle[other_read] >= model.committed[page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))].ack_cycle)
+      fail("read of a host-biased page of the flipping block waited for the flip, so the block was not kept cached");
+    ack_delay_min = 8;
+    ack_delay_max = 12;
+    send_write(make_address(3'd0, flip_block, 5'd4, 6'd1));
+    send_write(make_address(3'd0, flip_block, 5'd0, 6'd1));
+    for (int tag = 1; tag <= 4; tag++)
+      send_write(make_address(3'd0, {18'(tag), flip_block[7:0]}, 5'd4, 6'd2));
+    wait_quiet();
+
+    // A refill of a block whose table write is still in the drain
+    void'(send_read(make_address(3'd7, pending_block, 5'd0, 6'd0)));
+    wait_quiet();
+    write_hold[7] = 1'b1;
+    send_write(make_address(3'd7, pending_block, 5'd2, 6'd0));
+    begin
+      longint limit = cycle + 400;
+      while (!model.committed.exists(page_of(make_address(3'd7, pending_block, 5'd2, 6'd0)))) begin
+        @(posedge clk_core);
+        if (cycle > limit)
+          fail("flip on slice 7 not acknowledged");
+      end
+    end
+    wait_cycles(10);
+    for (int tag = 1; tag <= 4; tag++)
+      void'(send_read(make_address(3'd7, {18'(tag), pending_block[7:0]}, 5'd0, 6'd0)));
+    begin
+      longint limit = cycle + 800;
+      while (read_queue.size() != 0 || model.reads.size() != 0) begin
+        @(posedge clk_core);
+        if (cycle > limit)
+          fail("reads on slice 7 not finished");
+      end
+    end
+    evicted = cycle;
+    void'(send_read(make_address(3'd7, pending_block, 5'd3, 6'd0)));
+    wait_cycles(60);
+    refill_key = {3'd7, configured_base[7] + 37'(pending_block >> 3)};
+    if (refills_seen.exists(refill_key) && refills_seen[refill_key] >= evicted)
+      fail("refill issued while the block's table write waits in the drain");
+    write_hold[7] = 1'b0;
+    wait_quiet();
+    if (!refills_seen.exists(refill_key) || refills_seen[refill_key] < evicted)
+      fail("block with the waiting table write was never evicted and refilled");
+  endtask
+
+  // Back-pressure on every port
+  task automatic test_backpressure();
+    int taken;
+    start_test();
+    warm_block(HOST_BLOCK);
+    warm_block(MIXED_BLOCK);
+    traffic_blocks = '{HOST_BLOCK, MIXED_BLOCK};
+    traffic_pages = 16;
+    traffic_lines = 4;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      write_ready_percent[slice] = 40;
+      read_ready_percent[slice] = 40;
+      read_latency_min[slice] = 4;
+      read_latency_max[slice] = 40;
+    end
+    cpl_ready_percent = 30;
+    inv_ready_percent = 40;
+    ack_delay_max = 30;
+    for (int round = 0; round < 3; round++) begin
+      int slice = random.below(SLICES);
+      write_hold[slice] = 1'b1;
+      read_hold[(slice + 3) % SLICES] = 1'b1;
+      if (round == 0)
+        cpl_hold = 1'b1;
+      if (round == 1)
+        inv_hold = 1'b1;
+      random_traffic(100, 60, 15);
+      write_hold = '0;
+      read_hold = '0;
+      cpl_hold = 1'b0;
+      inv_hold = 1'b0;
+      random_traffic(180, 60, 15);
+    end
+    wait_quiet(8000);
+
+    // A full tracker stops the read port through the credits
+    for (int slice = 0; slice < SLICES; slice++)
+      read_ready_percent[slice] = 100;
+    read_hold[2] = 1'b1;
+    taken = read_accepts_slice[2];
+    for (int line = 0; line < TRACKER_DEPTH + 6; line++)
+      void'(send_read(make_address(3'd2, DEVICE_BLOCK, 5'd3, 6'(line))));
+    wait_cycles(100);
+    taken = read_accepts_slice[2] - taken;
+    $display("slice 2 took %0d reads with its read port stopped", taken);
+    if (taken != TRACKER_DEPTH + 2)
+      fail($sformatf("%0d reads taken for a tracker of %0d and a two-entry port", taken, TRACKER_DEPTH));
+    if (drd_ready)
+      fail("device-read port ready while it holds reads for a full tracker");
+    read_hold[2] = 1'b0;
+    wait_quiet();
+  endtask
+
+  // Core reset alone, in mid-flip and mid-refill
+  task automatic test_reset_core();
+    logic [45:6] flipping;
+    logic [45:6] refilling;
+    logic [31:0] value;
+    longint taken;
+    longint read_taken;
+    start_test();
+    warm_block(MIXED_BLOCK);
+    traffic_blocks = '{HOST_BLOCK};
+    traffic_slices = 8'b0100_1001;
+    ack_delay_min = 400;
+    ack_delay_max = 400;
+    refill_latency[5] = 400;
+    flipping = make_address(3'd2, MIXED_BLOCK, 5'd1, 6'd0);
+    refilling = make_address(3'd5, 26'h000_0999, 5'd0, 6'd0);
+    send_write(flipping);
+    send_write(refilling);
+    random_traffic(120, 50, 10);
+    if (!model.flips.exists(page_of(flipping)) || model.flips[page_of(flipping)].accepted_cycle < 0)
+      fail("flip on slice 2 not under way before the reset");
+    if (!model.refill_pending[5])
+      fail("refill on slice 5 not under way before the reset");
+    random_traffic(20, 50, 10);
+    start_core_reset();
+    ack_delay_min = 8;
+    ack_delay_max = 12;
+    refill_latency[5] = 0;
+    wait_cycles(24);
+
+    // The first cycle after the reset brings a write to the flipping page and a read of it
+    send_write(flipping + 40'd1);
+    void'(send_read(flipping + 40'd2));
+    taken = ingress_accepts;
+    read_taken = read_accepts;
+    end_core_reset();
+    wait_cycles(8);
+    if (ingress_accepts == taken || read_accepts == read_taken)
+      fail("ingress or device-read port did not take a request within eight cycles after the core reset");
+    wait_cycles(142);
+    axi_read(REG_SLICE_STATUS, value);
+    if (value[7:0] != 8'h00)
+      fail($sformatf("slices ready after a core reset without an apply (SLICE_STATUS %h)", value));
+    if (model.flips.exists(page_of(flipping)) && model.flips[page_of(flipping)].presented_cycle >= 0)
+      fail("write taken by a slice before it was configured again");
+    apply_slices(8'hFF);
+    for (int slice = 0; slice < SLICES; slice++)
+      model.apply(slice, 1'b1, configured_base[slice], 1'b1);
+    wait_slice_status(8'hFF, 8'hFF, 8'h00, 8'h00);
+    wait_quiet();
+    if (!model.committed.exists(page_of(flipping)))
+      fail("page whose flip was cut by the reset did not flip again");
+    traffic_slices = 8'hFF;
+    traffic_blocks = '{HOST_BLOCK, MIXED_BLOCK};
+    random_traffic(300, 50, 10);
+  endtask
+
+  // Control reset alone under traffic, and an apply racing it
+  bit traffic_done;
+
+  task automatic test_reset_ctrl();
+    logic [31:0] value;
+    full_counters = 1'b0;
+    start_test();
+    warm_block(MIXED_BLOCK);
+    traffic_blocks = '{HOST_BLOCK, MIXED_BLOCK};
+    traffic_done = 1'b0;
+    fork
+      begin
+        random_traffic(300, 50, 12);
+        traffic_done = 1'b1;
+      end
+    join_none
+    wait_cycles(150);
+    @(negedge clk_core);
+    rst_ctrl_n = 1'b0;
+    wait_cycles(20);
+    @(negedge clk_core);
+    rst_ctrl_n = 1'b1;
+
+    // An access in the first cycle after the reset
+    expect_register(REG_ID, ID_VALUE, "ID after control reset");
+    expect_register(REG_SENS_CTRL, 32'h0, "SENS_CTRL after control reset");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_register(slice_register(slice, REG_CTRL), 32'h0, "CTRL after control reset");
+      expect_register(slice_register(slice, REG_BASE_LO), 32'h0, "BIAS_BASE_LO after control reset");
+      expect_register(slice_register(slice, REG_BASE_HI), 32'h0, "BIAS_BASE_HI after control reset");
+    end
+    axi_read(REG_SLICE_STATUS, value);
+    if (value[7:0] != 8'hFF)
+      fail($sformatf("control reset changed the slices (SLICE_STATUS %h)", value));
+    begin
+      longint limit = cycle + 4000;
+      while (!traffic_done) begin
+        @(posedge clk_core);
+        if (cycle > limit)
+          fail("traffic during the control reset did not finish");
+      end
+    end
+    wait_quiet();
+
+    // Apply racing a control reset, one slice per offset
+    for (int offset = 2; offset < 8; offset += 2) begin
+      int slice = offset / 2 + 3;
+      logic [36:0] second = first_base(slice) + SECOND_TABLE_OFFSET;
+      logic [36:0] target = (model.bias_base[slice] == second) ? first_base(slice) : second;
+      axi_write(slice_register(slice, REG_CTRL), 32'h0);
+      apply_slices(8'(1 << slice));
+      model.apply(slice, 1'b0, '0, 1'b0);
+      wait_slice_status(8'(1 << slice), 8'h00, 8'(1 << slice), 8'(1 << slice));
+      program_slice(slice, 1'b1, target);
+      axi_abort = 1'b0;
+      axi_plain = 1'b1;
+      fork
+        axi_write(REG_APPLY, 32'(1 << slice), 4'hF, 1'b0);
+      join_none
+      wait_cycles(offset);
+      @(negedge clk_core);
+      rst_ctrl_n = 1'b0;
+      axi_abort = 1'b1;
+      wait_cycles(20);
+      @(negedge clk_core);
+      rst_ctrl_n = 1'b1;
+      axi_write_busy = 1'b0;
+      axi_abort = 1'b0;
+      axi_plain = 1'b0;
+      wait_cycles(300);
+      axi_read(REG_SLICE_STATUS, value);
+      $display("apply started %0d cycles before the control reset: slice %0d %s", offset, slice, value[slice] ? "applied" : "not applied");
+      if ((value[7:0] | 8'(1 << slice)) != 8'hFF)
+        fail($sformatf("control reset during an apply of slice %0d changed other slices (SLICE_STATUS %h)", slice, value));
+      if (value[slice]) begin
+        model.apply(slice, 1'b1, target, 1'b1);
+      end else begin
+        program_slice(slice, 1'b1, target);
+        apply_slices(8'(1 << slice));
+        model.apply(slice, 1'b1, target, 1'b1);
+        wait_slice_status(8'(1 << slice), 8'(1 << slice), 8'h00, 8'h00);
+      end
+      configured_base[slice] = target;
+      for (int page = 0; page < 4; page++)
+        send_write(make_address(3'(slice), MIXED_BLOCK, 5'(16 + page), 6'(offset)));
+      wait_quiet();
+    end
+    traffic_slices = 8'hFF;
+    random_traffic(200, 50, 12);
+  endtask
+
+  // Sensor reset alone
+  task automatic test_reset_sens();
+    logic [31:0] previous;
+    logic [31:0] during;
+    logic [31:0] value;
+    longint limit;
+    full_counters = 1'b0;
+    start_test();
+    traffic_blocks = '{HOST_BLOCK, MIXED_BLOCK};
+    axi_write(REG_SENS_CTRL, 32'h0000_0051);
+    expect_register(REG_SENS_CTRL, 32'h0000_0051, "SENS_CTRL");
+    limit = cycle + 2500;
+    do begin
+      random_traffic(40, 30, 5);
+      axi_read(REG_SENS_CODE, previous);
+      if (cycle > limit)
+        fail($sformatf("no sensor codes after enable (SENS_CODE %h)", previous));
+    end while (previous[31:24] < 8'd1);
+    if (!previous[16])
+      fail("SENS_CODE arrived flag clear with codes counted");
+
+    // Sensor reset in mid-conversion
+    @(negedge clk_core);
+    rst_sens_n = 1'b0;
+    wait_cycles(80);
+    axi_read(REG_SENS_CODE, previous);
+    random_traffic(40, 30, 5);
+    axi_read(REG_SENS_CODE, during);
+    if (during != previous)
+      fail($sformatf("SENS_CODE moved during the sensor reset (%h then %h)", previous, during));
+    expect_register(REG_SENS_CTRL, 32'h0000_0051, "SENS_CTRL during sensor reset");
+    @(negedge clk_core);
+    rst_sens_n = 1'b1;
+
+    // One arrival of code 0 may show after the reset
+    axi_read(REG_SENS_CODE, value);
+    if (value != during && !(value[31:24] == during[31:24] + 8'd1 && value[11:0] == 12'h0))
+      fail($sformatf("SENS_CODE in the first cycle after the sensor reset %h, before it %h", value, during));
+    limit = cycle + 2500;
+    do begin
+      random_traffic(40, 30, 5);
+      axi_read(REG_SENS_CODE, value);
+      if (cycle > limit)
+        fail("sensor codes did not resume after the sensor reset");
+    end while (8'(value[31:24] - during[31:24]) < 8'd2);
+
+    // Enable again clears the arrived flag
+    axi_write(REG_SENS_CTRL, 32'h0000_0030);
+    wait_cycles(40);
+    axi_read(REG_SENS_CODE, previous);
+    axi_write(REG_SENS_CTRL, 32'h0000_0031);
+    axi_read(REG_SENS_CODE, value);
+    if (value[16])
+      fail("SENS_CODE arrived flag still set after enable");
+    limit = cycle + 2500;
+    do begin
+      wait_cycles(40);
+      axi_read(REG_SENS_CODE, value);
+      if (cycle > limit)
+        fail("no sensor code after the second enable");
+    end while (!value[16]);
+    axi_write(REG_SENS_CTRL, 32'h0);
+  endtask
+
+  // Register map, write strobes, apply rules and counters
+  task automatic test_registers();
+    logic [11:0] unmapped[$] = '{12'h014, 12'h0FC, 12'h13C, 12'h300, 12'hFFC};
+    status_per_slice = 1'b1;
+    start_test();
+    warm_block(HOST_BLOCK);
+    warm_block(MIXED_BLOCK);
+
+    // Read-only and unmapped addresses
+    axi_write(REG_ID, 32'h1234_5678);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    foreach (unmapped[index]) begin
+      axi_write(unmapped[index], 32'hFFFF_FFFF);
+      expect_register(unmapped[index], 32'h0, "unmapped");
+    end
+    expect_register(REG_APPLY, 32'h0, "APPLY");
+    axi_write(REG_SENS_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_SENS_CTRL, 32'h0000_0071, "SENS_CTRL");
+    axi_write(REG_SENS_CTRL, 32'hFFFF_FF8E, 4'b0001);
+    expect_register(REG_SENS_CTRL, 32'h0, "SENS_CTRL low byte");
+    axi_write(REG_SENS_CTRL, 32'hFFFF_FFFF, 4'b1110);
+    expect_register(REG_SENS_CTRL, 32'h0, "SENS_CTRL upper bytes");
+
+    // Slice registers with strobes, with no apply, so the slices keep their copies
+    for (int index = 0; index < 4; index++) begin
+      int slice = (index == 0) ? 0 : (index == 1) ? 3 : (index == 2) ? 5 : 6;
+      logic [31:0] pattern = 32'(random.next());
+      logic [3:0] strobe = 4'(1 << (slice % 4)) | 4'(8 >> (slice % 3));
+      logic [31:0] expected = 32'(first_base(slice));
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane])
+          expected[8*lane +: 8] = pattern[8*lane +: 8];
+      axi_write(slice_register(slice, REG_BASE_LO), pattern, strobe);
+      axi_write(slice_register(slice, REG_BASE_HI), 32'hFFFF_FFFF, (slice % 2 == 0) ? 4'hF : 4'b0001);
+      axi_write(slice_register(slice, REG_CTRL), 32'hFFFF_FFFE);
+      expect_register(slice_register(slice, REG_BASE_LO), expected, "BIAS_BASE_LO");
+      expect_register(slice_register(slice, REG_BASE_HI), 32'h1F, "BIAS_BASE_HI");
+      expect_register(slice_register(slice, REG_CTRL), 32'h0, "CTRL");
+      if (slice == 0 || slice == 6)
+        for (int offset = REG_STATUS; offset <= REG_ECC; offset += 4)
+          axi_write(slice_register(slice, offset), 32'hFFFF_FFFF);
+      program_slice(slice, 1'b1, configured_base[slice]);
+    end
+    axi_write(slice_register(3, REG_CTRL), 32'hFFFF_FFFF, 4'b1110);
+    expect_register(slice_register(3, REG_CTRL), 32'h1, "CTRL upper bytes");
+    axi_write(slice_register(3, REG_BASE_HI), 32'hFFFF_FFFF, 4'b1110);
+    expect_register(slice_register(3, REG_BASE_HI), 32'(configured_base[3][36:32]), "BIAS_BASE_HI upper bytes");
+
+    // APPLY honours its strobes
+    axi_write(slice_register(6, REG_CTRL), 32'h0);
+    axi_write(REG_APPLY, 32'h0000_0040, 4'b1110);
+    wait_cycles(20);
+    wait_slice_status(8'h40, 8'h40, 8'h00, 8'h00);
+    axi_write(slice_register(6, REG_CTRL), 32'h1);
+
+    // Apply with enable while enabled is ignored, so the old base and bias cache stay
+    program_slice(2, 1'b1, configured_base[2] + SECOND_TABLE_OFFSET);
+    apply_slices(8'h04);
+    model.apply(2, 1'b1, configured_base[2] + SECOND_TABLE_OFFSET, 1'b0);
+    wait_cycles(100);
+    for (int page = 2; page < 6; page++)
+      send_write(make_address(3'd2, MIXED_BLOCK, 5'(page), 6'd1));
+    wait_quiet();
+
+    // Disable at any time; the buffered writes still drain
+    write_hold[2] = 1'b1;
+    for (int line = 0; line < 5; line++)
+      send_write(make_address(3'd2, HOST_BLOCK, 5'd1, 6'(line)));
+    wait_cycles(30);
+    axi_write(slice_register(2, REG_CTRL), 32'h0);
+    apply_slices(8'h04);
+    model.apply(2, 1'b0, '0, 1'b0);
+    wait_slice_status(8'h04, 8'h00, 8'h04, 8'h00);
+    send_write(make_address(3'd2, HOST_BLOCK, 5'd0, 6'd9));
+    send_write(make_address(3'd3, HOST_BLOCK, 5'd0, 6'd9));
+    wait_cycles(100);
+    if (model.lines.exists(make_address(3'd3, HOST_BLOCK, 5'd0, 6'd9))
+        && model.lines[make_address(3'd3, HOST_BLOCK, 5'd0, 6'd9)].written_serial
+           == model.lines[make_address(3'd3, HOST_BLOCK, 5'd0, 6'd9)].last_serial)
+      fail("write behind one for a disabled slice overtook it");
+
+    // Enable while not empty is ignored
+    program_slice(2, 1'b1, configured_base[2] + SECOND_TABLE_OFFSET);
+    apply_slices(8'h04);
+    model.apply(2, 1'b1, configured_base[2] + SECOND_TABLE_OFFSET, 1'b0);
+    wait_cycles(280);
+    wait_slice_status(8'h04, 8'h00, 8'h04, 8'h00);
+    write_hold[2] = 1'b0;
+    wait_slice_status(8'h04, 8'h00, 8'h04, 8'h04);
+
+    // Enable while disabled and empty loads the new base and clears the bias cache
+    apply_slices(8'h04);
+    configured_base[2] = configured_base[2] + SECOND_TABLE_OFFSET;
+    model.apply(2, 1'b1, configured_base[2], 1'b1);
+    wait_slice_status(8'h04, 8'h04, 8'h00, 8'h00);
+    for (int page = 6; page < 14; page++)
+      send_write(make_address(3'd2, MIXED_BLOCK, 5'(page), 6'd1));
+    wait_quiet();
+
+    // Counter events on both control clock phases
+    write_hold[5] = 1'b1;
+    for (int index = 0; index < 12; index++)
+      send_write(make_address(3'd5, HOST_BLOCK, 5'(2 + index % 2), 6'(index % 3)), cycle + 3 * index);
+    wait_cycles(50);
+    write_hold[5] = 1'b0;
+    for (int index = 0; index < 8; index++)
+      send_write(make_address(3'd5, HOST_BLOCK, 5'd4, 6'(index)), cycle + 3 * index);
+  endtask
+
+  // Random mix against the scoreboard
+  task automatic test_random();
+    start_test();
+    traffic_blocks.delete();
+    for (int tag = 0; tag < 3; tag++)
+      for (int set = 0; set < 2; set++)
+        traffic_blocks.push_back({18'(16 + tag), set == 0 ? 8'h05 : 8'h2D});
+    for (int slice = 0; slice < SLICES; slice++)
+      foreach (traffic_blocks[index]) begin
+        int error_kind = 0;
+        if (index == 0 && slice % 2 == 1)
+          error_kind = 1;
+        if (index == 1 && slice == 2)
+          error_kind = 3;
+        set_bias(slice, configured_base[slice], traffic_blocks[index], 32'(random.next() & random.next()), error_kind);
+        write_ready_percent[slice] = random.range(60, 100);
+        read_ready_percent[slice] = random.range(60, 100);
+        read_latency_min[slice] = random.range(3, 10);
+        read_latency_max[slice] = random.range(10, 50);
+      end
+    traffic_pages = 8;
+    traffic_lines = 4;
+    inv_ready_percent = 70;
+    ack_delay_min = 8;
+    ack_delay_max = 40;
+    cpl_ready_percent = 80;
+    ingress_percent = 80;
+    read_percent = 60;
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(550, 55, 12);
+      if (round == 1) begin
+        write_hold[random.below(SLICES)] = 1'b1;
+        random_traffic(100, 55, 12);
+        write_hold = '0;
+      end
+    end
+  endtask
+
+  // Main
+  initial begin
+    string message;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random = new(64'(seed));
+    model = new();
+    message = secded_self_test(random);
+    if (message != "")
+      fail($sformatf("SEC-DED self-test: %s", message));
+    message = address_self_test();
+    if (message != "")
+      fail($sformatf("address self-test: %s", message));
+    load_standard_tables();
+    case (test_name)
+      "workload": test_workload();
+      "rotate": test_rotate();
+      "latency": test_latency();
+      "flip": test_flip();
+      "merge": test_merge();
+      "refill": test_refill();
+      "backpressure": test_backpressure();
+      "reset_core": test_reset_core();
+      "reset_ctrl": test_reset_ctrl();
+      "reset_sens": test_reset_sens();
+      "registers": test_registers();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+    $display("cycles %0d, writes %0d, reads %0d", cycle, ingress_accepts, read_accepts);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
