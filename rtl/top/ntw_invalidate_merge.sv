@@ -27,8 +27,6 @@ module ntw_invalidate_merge (
   logic [2:0]                          accepted_slice;
   logic                                order_valid;
   logic [2:0]                          order_slice;
-  logic                                ack_bypass;
-  logic [2:0]                          ack_slice;
 
   // Column pairs: pair p holds slices p*2, p*2+1, p*2+4, p*2+5
   for (genvar p = 0; p < 2; p++) begin : g_pair
@@ -95,18 +93,16 @@ module ntw_invalidate_merge (
     accepted_slice <= port_slice;
   end
 
-  // An inv_ack in the cycle after the transfer meets the push itself, so it
-  // takes the pushed slice directly. An inv_ack with nothing open is ignored.
-  assign ack_bypass = inv_ack && !order_valid && accepted;
-  assign ack_slice = order_valid ? order_slice : accepted_slice;
-
+  // An inv_ack with no invalidate open is ignored, so it never pops the queue.
+  // One in the cycle after the transfer finds the push through the queue's
+  // bypass.
   ntw_fifo #(
     .WIDTH(3),
     .DEPTH(SLICES)
   ) u_order (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (accepted && !ack_bypass),
+    .push      (accepted),
     .push_data (accepted_slice),
     .pop       (inv_ack && order_valid),
     .head_valid(order_valid),
@@ -118,7 +114,7 @@ module ntw_invalidate_merge (
       slice_done <= '0;
     end else begin
       for (int k = 0; k < SLICES; k++) begin
-        slice_done[k] <= inv_ack && (order_valid || accepted) && ack_slice == 3'(k);
+        slice_done[k] <= inv_ack && order_valid && order_slice == 3'(k);
       end
     end
   end
