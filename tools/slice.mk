@@ -148,7 +148,7 @@ slice-clean:
 SLICE_VIEW_STAGE ?= 3_3_place_gp
 slice-views:
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_RESULTS)/views.sdc
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	    $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
 	        RUN_LOG_NAME_STEM=3_9_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_RESULTS) \
 	        VIEW_DATABASE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=$(SLICE_RESULTS)/views.sdc \

@@ -7,7 +7,10 @@ set corner $::env(VIEW_CORNER)
 set out_dir $::env(VIEW_DIR)
 
 read_db $::env(VIEW_DATABASE)
-set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+set libs [dict get [dict create \
+    slow $::env(SLOW_LIB_FILES) \
+    typical "$::env(TC_NLDM_LIB_FILES) $::env(MACRO_LIBS)" \
+    fast $::env(FAST_LIB_FILES)] $corner]
 foreach lib $libs {
     read_liberty $lib
 }
