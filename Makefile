@@ -35,7 +35,7 @@ ci-function:
 ci-flow: slice-place slice-eqcheck
 
 # Constraints and taps of every level before routing
-ci-early: slice-place top-synth
+ci-early: slice-place slice-views top-synth
 	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.def --out build/signoff/ci_slice_early
 	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) --out build/signoff/ci_top_early
 

@@ -20,7 +20,7 @@ sdc = ["constraints/ntw_top_shift.sdc"]
 name = "ntw_slice"
 lef = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice.lef"
 gds = "build/ntw_slice/results/asap7/ntw_slice/base/6_final.gds"
-lib = { slow = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_slow.lib", fast = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_fast.lib" }
+lib = { slow = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_slow.lib", typical = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_typical.lib", fast = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_fast.lib" }
 
 # SRAMs inside the slices
 [[macro]]
