@@ -72,10 +72,12 @@ top-floorplan:
 	$(TOP_FLOW) do-1_synth do-floorplan
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-defs
 
-# Global placement, then repair and legalisation, so that the checks see cells on rows.
+# Global placement, then repair and legalisation, so that the checks see cells on rows,
+# and timing repair of the placed top.
 top-place:
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(TOP_FLOW) do-3_6_place_repair_timing
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-defs
 
 # Clock tree and global route, for a congestion estimate only
@@ -89,7 +91,7 @@ top-defs:
 
 # Pictures and checks read the DEF in OpenROAD.
 TOP_LEFS = $(call top_flow_var,TECH_LEF) $(call top_flow_var,SC_LEF) $(call top_flow_var,ADDITIONAL_LEFS)
-TOP_STAGE ?= 3_5_place_dp
+TOP_STAGE ?= 3_6_place_repair_timing
 
 top-image:
 	printf '%s\n' 'foreach lef $$env(TOP_LEFS) { read_lef $$lef }' 'read_def $$env(TOP_DEF)' \
