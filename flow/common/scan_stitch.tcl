@@ -89,6 +89,20 @@ proc clock_net {inst} {
     lindex $source 1
 }
 
+# Clock domain of a flop: its clock traced back through clock gates to a port
+# or to the cell that makes the clock (a divider's clock mux, say)
+proc clock_root {inst} {
+    set source [driver_source [$inst findITerm CLK]]
+    while {[lindex $source 0] eq "inst"
+           && [regexp {^ICG} [[[lindex $source 1] getMaster] getName]]} {
+        set source [driver_source [[lindex $source 1] findITerm CLK]]
+    }
+    if {[lindex $source 0] eq "inst"} {
+        return [[lindex $source 1] getName]
+    }
+    return [lindex $source 1]
+}
+
 # Scan flops
 set flops {}
 foreach inst [$block getInsts] {
@@ -134,22 +148,99 @@ foreach flop $flops {
 puts "scan_stitch: [llength $first_stages] flops count as synchronizer first stages"
 
 # Chains by stripes
-# The flops are cut into stripes of equal count from west to east. Each chain runs
-# down the west half of its stripe and back up the east half, so both of its ends
-# are near the inner edge, where the scan pins are.
-set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [centre $flop] 0]}]]
-set total [llength $by_x]
+# The scan pins sit on one edge. The flops are cut into stripes of equal count
+# along that edge, and each chain runs away from the edge in the first half of
+# its stripe and back in the second, so both of its ends are near its pins. A
+# chain that ended across the die would pull port registers with it.
+set die [$block getDieArea]
+set first_pin [$block findBTerm "scan_in\[0\]"]
+if {$first_pin eq "NULL" || ![llength [$first_pin getBPins]]} {
+    utl::error FLW 947 "scan_stitch.tcl: no placed port scan_in\[0\]"
+}
+set pin_box [[lindex [$first_pin getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set die_width [expr {[$die xMax] - [$die xMin]}]
+set die_height [expr {[$die yMax] - [$die yMin]}]
+if {$pin_x < [$die xMin] + $die_width / 20 || $pin_x > [$die xMax] - $die_width / 20} {
+    set along 1
+    set away 0
+    set away_sign [expr {$pin_x < [$die xMin] + $die_width / 2 ? 1 : -1}]
+} else {
+    set along 0
+    set away 1
+    set away_sign [expr {$pin_y < [$die yMin] + $die_height / 2 ? 1 : -1}]
+}
+
+set flop_domain [dict create]
+set domain_count [dict create]
+foreach flop $flops {
+    set domain [clock_root $flop]
+    dict set flop_domain [$flop getName] $domain
+    dict incr domain_count $domain
+}
+set domain_order [lmap {domain count} [lsort -integer -decreasing -stride 2 -index 1 $domain_count] {
+    set domain
+}]
+foreach domain $domain_order {
+    puts "scan_stitch: clock domain $domain, [dict get $domain_count $domain] flops"
+}
+
+# Clock domains
+# The chains are cut from the flops of the largest domain (the core clock). The
+# flops of the other domains go into one chain, just before its last flop, with
+# the second domain split around the rest: core, control, sensor, control, core.
+# A chain then crosses only between the core clock and the control clock, which
+# are related, and between the control clock and the sensor clock, whose
+# crossings the constraints bound, and the scan ports meet only the core clock.
+# A scan input from another domain is timed in functional mode too.
+set main_domain [lindex $domain_order 0]
+set main_flops {}
+set minor_flops {}
+foreach flop $flops {
+    if {[dict get $flop_domain [$flop getName]] eq $main_domain} {
+        lappend main_flops $flop
+    } else {
+        lappend minor_flops $flop
+    }
+}
+proc by_place {flops along} {
+    lmap entry [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [centre $flop] $along]}]] {
+        lindex $entry 0
+    }
+}
+set minor_order {}
+if {[llength $minor_flops]} {
+    set second [by_place [lmap flop $minor_flops {
+        expr {[dict get $flop_domain [$flop getName]] eq [lindex $domain_order 1] ? $flop : [continue]}
+    }] $along]
+    set others [by_place [lmap flop $minor_flops {
+        expr {[dict get $flop_domain [$flop getName]] ne [lindex $domain_order 1] ? $flop : [continue]}
+    }] $along]
+    set split [expr {([llength $second] + 1) / 2}]
+    set minor_order [concat [lrange $second 0 [expr {$split - 1}]] $others [lrange $second $split end]]
+    set minor_place [lindex [centre [lindex $minor_order [expr {[llength $minor_order] / 2}]]] $along]
+}
+
+set by_edge [lsort -integer -index 1 [lmap flop $main_flops {list $flop [lindex [centre $flop] $along]}]]
+set total [llength $by_edge]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set stripe [lmap entry [lrange $by_x $first $last] {lindex $entry 0}]
+    set stripe [lmap entry [lrange $by_edge $first $last] {lindex $entry 0}]
     set half [expr {[llength $stripe] / 2}]
-    set down [lsort -integer -decreasing -index 1 \
-        [lmap flop [lrange $stripe 0 [expr {$half - 1}]] {list $flop [lindex [centre $flop] 1]}]]
-    set up [lsort -integer -increasing -index 1 \
-        [lmap flop [lrange $stripe $half end] {list $flop [lindex [centre $flop] 1]}]]
-    set order [lmap entry [concat $down $up] {lindex $entry 0}]
+    set outward [lsort -integer -increasing -index 1 \
+        [lmap flop [lrange $stripe 0 [expr {$half - 1}]] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
+    set inward [lsort -integer -decreasing -index 1 \
+        [lmap flop [lrange $stripe $half end] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
+    set order [lmap entry [concat $outward $inward] {lindex $entry 0}]
+
+    set stripe_end [lindex [lindex $by_edge $last] 1]
+    if {[llength $minor_order] && ($minor_place <= $stripe_end || $chain == $chain_count - 1)} {
+        set order [concat [lrange $order 0 end-1] $minor_order [lrange $order end end]]
+        set minor_order {}
+    }
 
     # Falling-edge flops shift first, so that no rising-edge flop passes a bit on
     # to one that takes it in the same cycle.
@@ -162,6 +253,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         for {set other [expr {$end - 1}]} {$other >= 0} {incr other -1} {
             set candidate [lindex $order $other]
             if {[$candidate getName] ni $first_stages
+                && [dict get $flop_domain [$candidate getName]] eq $main_domain
                 && [[$candidate getMaster] getName] eq [[[lindex $order $end] getMaster] getName]} {
                 break
             }
@@ -176,7 +268,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chains $order
 }
 
-# Chains to pins in the order of their scan_in pins from west to east
+# Chains to pins in the order of their scan_in pins along the edge
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -204,7 +296,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
         utl::error FLW 944 "scan_stitch.tcl: no placed port scan_in\[$chain\]"
     }
-    lappend pin_order [list $chain [[[lindex [$bterm getBPins] 0] getBBox] xMin]]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend pin_order [list $chain [expr {$along ? [$box yMin] : [$box xMin]}]]
 }
 set pin_order [lsort -integer -index 1 $pin_order]
 

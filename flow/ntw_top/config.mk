@@ -48,6 +48,17 @@ export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/port_regions.tcl
+
+# Scan
+# Four chains of the top's own flops; the slices' chains pass through the
+# top's scan_slice ports in the RTL. The chains are stitched after the
+# timing-driven placement: stitched after a first placement, a chain that
+# crossed the die pulled port registers with it (pt_in_data to the west
+# pass-through register ended 634 um from its pin, -321.7 ps).
+export SCAN_CHAIN_COUNT = 4
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ntw_top/post_global_place.tcl
 
 # Placement
 # The top's own cells fill only a few percent of the rows, so a low target

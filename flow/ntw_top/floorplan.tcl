@@ -176,3 +176,4 @@ foreach row [$block getRows] {
         incr row_number
     }
 }
+
