@@ -48,16 +48,16 @@ PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asa
     $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_64x64.lef \
     $(SLICE_RESULTS)/ntw_slice.lef views/thermal_sensor.lef
 SLICE_PICTURE_DEF ?= $(SLICE_RESULTS)/3_3_place_gp.def
-TOP_PICTURE_DEF ?= $(TOP_RESULTS)/3_5_place_dp.odb.def
+TOP_PICTURE_DEF ?= $(TOP_RESULTS)/3_6_place_repair_timing.odb.def
 
 .PHONY: pictures
 pictures:
 	python3 scripts/def_without_supplies.py $(SLICE_PICTURE_DEF) build/ntw_slice_picture.def
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_slice_picture.def PICTURE_WIDTH=800 \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_slice_picture.def PICTURE_WIDTH=600 \
 	    PICTURE_FILE=doc/images/ntw_slice.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_slice_picture.log 2>&1
 	python3 scripts/def_without_supplies.py $(TOP_PICTURE_DEF) build/ntw_top_picture.def
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_top_picture.def PICTURE_WIDTH=1200 \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_top_picture.def PICTURE_WIDTH=1000 \
 	    PICTURE_FILE=doc/images/ntw_top.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_top_picture.log 2>&1
 

@@ -50,6 +50,16 @@ A dash means the stage does not give the figure.
      - -
      - -
      - 5,558 cells, 47.1%
+   * - `S04 <s04_slice_model_rules.rst>`__
+     - 1785e82
+     - slice
+     - global placement
+     - +30.9
+     - 0
+     - +1.7
+     - -
+     - -
+     - 5,561 cells, 47.1%
    * - `T01 <t01_top_first_place.rst>`__
      - 60a659c
      - top
@@ -60,3 +70,13 @@ A dash means the stage does not give the figure.
      - -
      - -
      - 4,464 cells of its own
+   * - `T02 <t02_top_scan_regions.rst>`__
+     - d8ae7c1
+     - top
+     - placement with timing repair, scan stitched
+     - +70.6
+     - 0
+     - -
+     - -
+     - -
+     - 4,464 cells of its own before repair
