@@ -278,8 +278,9 @@ module ntw_slice_tb;
     return base + 37'(block >> 3);
   endfunction
 
-  function automatic void set_table_word(logic [36:0] base, logic [25:0] block, logic [31:0] bias);
-    memory[{table_line(base, block), block[2:0]}] = encode_word({32'h0, bias});
+  function automatic void set_table_word(logic [36:0] base, logic [25:0] block, logic [31:0] bias,
+                                         bit uncertain = 1'b0);
+    memory[{table_line(base, block), block[2:0]}] = encode_word({31'h0, uncertain, bias});
   endfunction
 
   function automatic void corrupt_table_word(logic [36:0] base, logic [25:0] block, logic [71:0] flips);
@@ -314,6 +315,7 @@ module ntw_slice_tb;
     logic [30:0] page;
     longint      at;
     logic [31:0] bias;
+    bit          uncertain;
     int          lines_first;
     int          lines_count;
   } commit_t;
@@ -341,8 +343,10 @@ module ntw_slice_tb;
   commit_t commits[$];
   int commit_lines[$];
   int pending_tables[$];
+  bit commit_live = 1'b0;
   mc_read_t mc_reads[$];
   item_t write_script[$];
+  logic [15:0] tag_script[$];
   item_t read_script[$];
   int last_write_of_line [logic [36:0]];
 
@@ -459,6 +463,15 @@ module ntw_slice_tb;
     return data[31:0];
   endfunction
 
+  // A block is uncertain when its word is uncorrectable or has bit 32 set. A
+  // flip's table write keeps bit 32, so the word in memory tells it at any time.
+  function automatic bit block_uncertain(logic [25:0] block);
+    logic [63:0] data;
+    int outcome;
+    outcome = secded_decode(memory_word(table_line(base_current, block), int'(block[2:0])), data);
+    return outcome == 2 || data[32];
+  endfunction
+
   function automatic logic [31:0] block_bias(logic [25:0] block);
     logic [31:0] bias = stored_bias(base_current, block);
     foreach (pending_tables[k])
@@ -470,6 +483,26 @@ module ntw_slice_tb;
   function automatic bit page_device(logic [30:0] page);
     logic [31:0] bias = block_bias(block_of_page(page));
     return bias[page[4:0]];
+  endfunction
+
+  // Running flips as far as the ports show them: from the invalidate until the
+  // table write, and for the flip unit also until the page's lines at the commit
+  function automatic bit flip_holds_block(logic [25:0] block);
+    if (inv_open && block_of_page(inv_open_page) == block)
+      return 1'b1;
+    foreach (pending_tables[k])
+      if (block_of_page(commits[pending_tables[k]].page) == block)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit flip_lines_open();
+    if (!commit_live)
+      return 1'b0;
+    for (int k = 0; k < commits[$].lines_count; k++)
+      if (!writes[commit_lines[commits[$].lines_first + k]].covered)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   // Open work
@@ -516,10 +549,8 @@ module ntw_slice_tb;
       if (known)
         continue;
       count++;
-      foreach (pending_tables[p])
-        if (block_of_page(commits[pending_tables[p]].page) == block
-            && commits[pending_tables[p]].at <= cycle - 2)
-          pending_count++;
+      if (flip_holds_block(block))
+        pending_count++;
       if (use_content)
         outcome_mask |= 1 << secded_decode(content[72*block[2:0] +: 72], data);
     end
@@ -530,8 +561,10 @@ module ntw_slice_tb;
     open_writes.delete();
     open_reads.delete();
     pending_tables.delete();
+    commit_live = 1'b0;
     mc_reads.delete();
     write_script.delete();
+    tag_script.delete();
     read_script.delete();
     cpl_returns.delete();
     last_write_of_line.delete();
@@ -671,9 +704,12 @@ module ntw_slice_tb;
     end
   endfunction
 
+  // One draw a statement, because simulators order the arguments of a call differently
   function automatic logic [36:0] random_pool_line();
     logic [25:0] block = pool_blocks[random_below(pool_blocks.size())];
-    return make_line(block, random_below(pool_pages_per_block), random_below(pool_lines_per_page));
+    int page_bit = random_below(pool_pages_per_block);
+    int line_index = random_below(pool_lines_per_page);
+    return make_line(block, page_bit, line_index);
   endfunction
 
   // Tags are drawn at random so that every tag bit is seen both ways
@@ -735,7 +771,7 @@ module ntw_slice_tb;
     if (send_write) begin
       write_t record;
       record.addr = write_addr;
-      record.tag = free_tag();
+      record.tag = (tag_script.size() != 0) ? tag_script.pop_front() : free_tag();
       record.data = random_line();
       record.sent = cycle;
       record.covered = 1'b0;
@@ -903,8 +939,10 @@ module ntw_slice_tb;
       if (block_of_page(commits[pending_tables[k]].page) == block)
         later_mask[commits[pending_tables[k]].page[4:0]] = 1'b1;
     expected = commits[index].bias;
-    if (word[63:32] != '0 || (word[31:0] & ~expected) != '0 || ((word[31:0] ^ expected) & ~later_mask) != '0)
-      fail($sformatf("table word %h for page %h, expected %h", word[63:0], commits[index].page, expected));
+    if (word[63:33] != '0 || word[32] != commits[index].uncertain || (word[31:0] & ~expected) != '0
+        || ((word[31:0] ^ expected) & ~later_mask) != '0)
+      fail($sformatf("table word %h for page %h, expected %h", word[63:0], commits[index].page,
+                     {31'h0, commits[index].uncertain, expected}));
     if (word[71:64] != secded_check(word[63:0]))
       fail("wrong check byte on a table word");
     void'(pending_tables.pop_front());
@@ -1011,7 +1049,7 @@ module ntw_slice_tb;
         fail($sformatf("refill of line %h, which holds no block with a pending request (base %h)",
                        mc_rd_addr, base_current));
       else if (pending_count == count)
-        fail($sformatf("refill of line %h before the table write of its block was accepted", mc_rd_addr));
+        fail($sformatf("refill of line %h while a flip of its block runs, whose way must stay cached", mc_rd_addr));
       return;
     end
     if (int'(mc_rd_id) >= TRACKER_DEPTH)
@@ -1019,11 +1057,13 @@ module ntw_slice_tb;
     else if (slot_busy[mc_rd_id])
       fail($sformatf("device read on slot %0d, which is still in use", mc_rd_id));
     if (mc_rd_user[8]) begin
-      if (page_device(page))
-        fail($sformatf("uncached read of device-biased page %h", page));
+      if (page_device(page) && !block_uncertain(block_of_page(page)))
+        fail($sformatf("uncached read of device-biased page %h, whose block is not uncertain", page));
     end else begin
       if (!page_device(page))
         fail($sformatf("cacheable read of host-biased page %h", page));
+      if (block_uncertain(block_of_page(page)))
+        fail($sformatf("cacheable read of page %h of an uncertain block", page));
       if (inv_open && inv_open_page == page)
         fail($sformatf("cacheable read of page %h while its invalidate is open", page));
     end
@@ -1165,6 +1205,9 @@ module ntw_slice_tb;
       fail("an invalidate was sent without an invalidate credit");
     if (inv_open)
       fail($sformatf("invalidate of page %h while the flip of page %h is open", inv_page, inv_open_page));
+    else if (pending_tables.size() != 0 || flip_lines_open())
+      fail($sformatf("invalidate of page %h before the flip of page %h had its table write and lines accepted",
+                     inv_page, commits[$].page));
     if (!page_device(inv_page))
       fail($sformatf("invalidate of host-biased page %h", inv_page));
     if (!uncovered_write_on_page(inv_page))
@@ -1206,6 +1249,8 @@ module ntw_slice_tb;
     commits.push_back(record);
     pending_tables.push_back(commits.size() - 1);
     commits[$].bias = block_bias(block);
+    commits[$].uncertain = block_uncertain(block);
+    commit_live = 1'b1;
     inv_open = 1'b0;
     flips_committed++;
   endfunction
@@ -1627,6 +1672,24 @@ module ntw_slice_tb;
     if (transitions == 0)
       $display("merge: no distance changed the outcome, the select cycle was not bracketed");
 
+    // Host lines in the other 31 entries drain while the oldest entry waits for a flip
+    inv_done_hold = 1'b1;
+    write_at(make_line(BLOCK_0, 7, 0));
+    wait_scripts();
+    wait_flip_open();
+    write_hold = 1'b1;
+    for (int index = 0; index < ENTRIES - 1; index++)
+      write_at(make_line(BLOCK_2, 3, 32 + index), 2 * index);
+    wait_scripts();
+    step(6);
+    write_hold = 1'b0;
+    step(2 * ENTRIES + 60);
+    for (int k = writes.size() - (ENTRIES - 1); k < writes.size(); k++)
+      if (!writes[k].covered)
+        fail($sformatf("host line %h did not drain while an older entry waited for a flip", writes[k].addr));
+    inv_done_hold = 1'b0;
+    check_settled("merge host lines past a waiting flip");
+
     // Full tag list: the entry waits on a flip, so every match merges
     inv_done_hold = 1'b1;
     line = make_line(BLOCK_0, 5, 9);
@@ -1644,19 +1707,31 @@ module ntw_slice_tb;
     if (line_writes < 3)
       fail("bench: the full tag list case gave too few line writes");
 
-    // Four tags in all entries but one, which keeps a credit for the merges
-    inv_done_hold = 1'b1;
-    merges_before = sts_merges;
-    for (int round = 0; round < 4; round++)
-      for (int index = 0; index < ENTRIES - 1; index++)
-        write_at(make_line(BLOCK_0, 6, index), 0);
-    wait_scripts();
-    step(6);
-    if (int'(sts_merges) - merges_before != 3 * (ENTRIES - 1))
-      fail($sformatf("four writes to each of 31 waiting lines gave %0d merges, expected %0d",
-                     int'(sts_merges) - merges_before, 3 * (ENTRIES - 1)));
-    inv_done_hold = 1'b0;
-    check_settled("merge four tags in 31 entries");
+    // Four tags in all entries but one, which keeps a credit for the merges.
+    // The four passes set every tag bit of every list place to 1 and to 0, with
+    // a count in the other bits to keep the tags apart.
+    for (int pass = 0; pass < 4; pass++) begin
+      inv_done_hold = 1'b1;
+      merges_before = sts_merges;
+      for (int round = 0; round < 4; round++)
+        for (int index = 0; index < ENTRIES - 1; index++) begin
+          logic [15:0] count = 16'(round * ENTRIES + index);
+          case (pass)
+            0: tag_script.push_back(16'h01FF | (count << 9));
+            1: tag_script.push_back(count << 9);
+            2: tag_script.push_back(16'hFF80 | count);
+            default: tag_script.push_back(count);
+          endcase
+          write_at(make_line(BLOCK_1, 24 + pass, index), 0);
+        end
+      wait_scripts();
+      step(6);
+      if (int'(sts_merges) - merges_before != 3 * (ENTRIES - 1))
+        fail($sformatf("four writes to each of 31 waiting lines gave %0d merges, expected %0d",
+                       int'(sts_merges) - merges_before, 3 * (ENTRIES - 1)));
+      inv_done_hold = 1'b0;
+      check_settled($sformatf("merge four tags in 31 entries, pass %0d", pass));
+    end
 
     // The first write drains while the second arrives
     write_hold = 1'b1;
@@ -1693,6 +1768,7 @@ module ntw_slice_tb;
   localparam logic [25:0] BLOCK_D = 26'h000_0161;
   localparam logic [25:0] BLOCK_E = 26'h000_0172;
   localparam logic [25:0] BLOCK_F = 26'h000_0183;
+  localparam logic [25:0] BLOCK_G = 26'h000_0194;
 
   task automatic wait_flip_open();
     for (int wait_cycles = 0; wait_cycles < 400 && !inv_open && !failed; wait_cycles++)
@@ -1750,6 +1826,10 @@ module ntw_slice_tb;
     read_at(make_line(BLOCK_0, 5, 3), 3, 1'b1, 1'b1);
     read_at(make_line(BLOCK_0, 5, 13), 4, 1'b1, 1'b1);
     write_at(make_line(BLOCK_0, 5, 4), 5, 1'b1);
+
+    // Lookups of other pages must not lose the reads the flip waits for
+    read_at(make_line(BLOCK_0, 0, 30), 8, 1'b1);
+    write_at(make_line(BLOCK_2, 1, 30), 9, 1'b1);
     wait_scripts();
     step(40);
     if (inv_open || flips_committed != 1)
@@ -1762,7 +1842,7 @@ module ntw_slice_tb;
       fail("the flip did not commit after its reads completed");
     step(40);
     for (int k = first_read + 1; k < reads.size(); k++)
-      if (reads[k].issued)
+      if (reads[k].issued && page_of(reads[k].addr) == make_page(BLOCK_0, 5))
         fail("a held read was issued while the lines of its page waited for the controller");
     write_hold = 1'b0;
     check_settled("flip with tracked and held reads");
@@ -1823,6 +1903,27 @@ module ntw_slice_tb;
       write_at(make_line(BLOCK_E, index, 0));
     wait_scripts();
     check_settled("flip of 32 pages queued");
+
+    // A cacheable read in each tracker slot in turn holds the invalidate back
+    // while lookups of other pages go on. Host reads fill the slots below it.
+    set_table_word(BASE_A, BLOCK_G, 32'hFFFF_FFFF);
+    for (int slot = 0; slot < TRACKER_DEPTH && !failed; slot++) begin
+      hold_device_completions = 1'b1;
+      for (int index = 0; index < slot; index++)
+        read_at(make_line(BLOCK_0, 0, index), index);
+      read_at(make_line(BLOCK_G, slot, 0), slot);
+      wait_scripts();
+      for (int wait_cycles = 0; wait_cycles < 100 && !reads_issued(reads.size() - slot - 1); wait_cycles++)
+        step(1);
+      if (!reads[$].issued || reads[$].uncached)
+        fail($sformatf("the read of a device-biased page in slot %0d was not issued cacheable", slot));
+      write_at(make_line(BLOCK_G, slot, 1));
+      write_at(make_line(BLOCK_2, 2, slot), 4);
+      wait_scripts();
+      step(30);
+      hold_device_completions = 1'b0;
+      check_settled($sformatf("flip waiting for a read in slot %0d", slot));
+    end
 
     // Reads arriving around the compare cycle of an uncontended hit
     read_at(make_line(BLOCK_F, 31, 0));
@@ -1885,11 +1986,12 @@ module ntw_slice_tb;
   localparam logic [25:0] BLOCK_T = 26'h000_0355;
   localparam logic [25:0] BLOCK_R = 26'h000_0460;
   localparam logic [25:0] BLOCK_M = 26'h000_0980;
+  localparam logic [25:0] BLOCK_V = 26'h000_0506;
+  localparam logic [25:0] BLOCK_W = 26'h000_0517;
 
   task automatic test_refill();
     int refills_before;
     int flips_before;
-    logic [63:0] data;
     set_table_word(BASE_A, BLOCK_C, 32'h0000_0100);
     set_table_word(BASE_A, BLOCK_P, 32'h0000_0300);
     set_table_word(BASE_A, BLOCK_U, 32'h0000_0000);
@@ -1898,7 +2000,12 @@ module ntw_slice_tb;
     for (int k = 0; k < 6; k++) begin
       set_table_word(BASE_A, BLOCK_S + 26'(256 * k), k == 0 ? 32'h0000_0001 : 32'h0000_0000);
       set_table_word(BASE_A, BLOCK_T + 26'(256 * k), k == 0 ? 32'h0000_0001 : 32'h0000_0000);
+      set_table_word(BASE_A, BLOCK_V + 26'(256 * k), 32'h0000_00F0, k == 0);
     end
+    set_table_word(BASE_A, BLOCK_W, 32'h0000_0010);
+
+    // A single error on bit 32 of block W is corrected, so the block is not uncertain
+    corrupt_table_word(BASE_A, BLOCK_W, 72'h1 << 32);
 
     // Single errors: bias bit 8 of block C, and the parity bit of block P
     corrupt_table_word(BASE_A, BLOCK_C, 72'h1 << 8);
@@ -1928,12 +2035,58 @@ module ntw_slice_tb;
     check_settled("refill uncorrectable write");
     if (sts_ecc_uncorrectable != 8'd1 || flips_committed != flips_before + 1)
       fail("an uncorrectable table word did not make its block device-biased");
-    if (secded_decode(memory_word(table_line(BASE_A, BLOCK_U), int'(BLOCK_U[2:0])), data) != 0)
-      fail("the flip did not rewrite the uncorrectable word with a good check byte");
+    if (memory_word(table_line(BASE_A, BLOCK_U), int'(BLOCK_U[2:0])) !== encode_word(64'h0000_0001_FFFF_FFF7))
+      fail($sformatf("the flip of page 3 of an uncorrectable block wrote %h, expected %h",
+                     memory_word(table_line(BASE_A, BLOCK_U), int'(BLOCK_U[2:0])),
+                     encode_word(64'h0000_0001_FFFF_FFF7)));
+
+    // Reads to an uncertain block go out uncached, device-biased pages too
     read_at(make_line(BLOCK_U, 4, 0));
     read_at(make_line(BLOCK_U, 3, 1));
+    read_at(make_line(BLOCK_U, 31, 2));
     wait_scripts();
     check_settled("refill uncorrectable reads");
+    for (int k = reads.size() - 3; k < reads.size(); k++)
+      if (!reads[k].uncached)
+        fail($sformatf("read of %h in an uncertain block was issued cacheable", reads[k].addr));
+
+    // A word with bit 32 set: uncached reads, and the flip keeps the bit
+    flips_before = flips_committed;
+    read_at(make_line(BLOCK_V, 4, 0));
+    write_at(make_line(BLOCK_V, 5, 0), 20);
+    read_at(make_line(BLOCK_V, 6, 0), 60);
+    wait_scripts();
+    check_settled("refill word with bit 32 set");
+    if (flips_committed != flips_before + 1)
+      fail("a write to a device-biased page of an uncertain block did not flip it");
+    if (memory_word(table_line(BASE_A, BLOCK_V), int'(BLOCK_V[2:0])) !== encode_word(64'h0000_0001_0000_00D0))
+      fail($sformatf("the flip of page 5 of block V wrote %h, expected %h",
+                     memory_word(table_line(BASE_A, BLOCK_V), int'(BLOCK_V[2:0])),
+                     encode_word(64'h0000_0001_0000_00D0)));
+
+    // Three other blocks of its set evict block V, whose refill again finds bit 32
+    for (int k = 1; k < 4; k++) begin
+      read_at(make_line(BLOCK_V + 26'(256 * k), 0, 0));
+      wait_scripts();
+      check_settled($sformatf("refill of block V's set, block %0d", k));
+    end
+    refills_before = refills;
+    read_at(make_line(BLOCK_V, 7, 1));
+    wait_scripts();
+    check_settled("refill of block V again");
+    if (refills == refills_before)
+      fail("bench: block V was not evicted by three refills of its set");
+    if (!reads[$].uncached)
+      fail("a read of a block refilled from its flipped word was issued cacheable");
+
+    // A corrected error on bit 32 leaves the block certain
+    read_at(make_line(BLOCK_W, 4, 0));
+    wait_scripts();
+    check_settled("refill corrected bit 32");
+    if (reads[$].uncached)
+      fail("a read of a device-biased page was issued uncached after a corrected error on bit 32");
+    if (sts_ecc_corrected != 8'd3)
+      fail($sformatf("ECC corrected %0d after three corrected words", sts_ecc_corrected));
 
     write_at(make_line(BLOCK_X, 0, 0));
     read_at(make_line(BLOCK_X, 1, 0));
@@ -1954,15 +2107,14 @@ module ntw_slice_tb;
     read_latency_min = 4;
     read_latency_max = 12;
 
-    // Flip in block S, then evict it while its table write waits
+    // Flip in block S, then refill its set five times while the table write
+    // waits. The flip's way is never the victim, so block S still hits.
     flips_before = flips_committed;
     write_at(make_line(BLOCK_S, 0, 5));
     wait_scripts();
-    for (int wait_cycles = 0; wait_cycles < 200 && !inv_open; wait_cycles++)
-      step(1);
+    wait_flip_open();
     write_hold = 1'b1;
-    for (int wait_cycles = 0; wait_cycles < 200 && flips_committed == flips_before; wait_cycles++)
-      step(1);
+    wait_commit(flips_before);
     for (int k = 1; k < 6; k++) begin
       read_at(make_line(BLOCK_S + 26'(256 * k), 2, 1));
       wait_scripts();
@@ -1976,9 +2128,16 @@ module ntw_slice_tb;
     step(60);
     if (pending_tables.size() != 1)
       fail("bench: the table write of block S was not held back");
+    if (refills != refills_before)
+      fail("block S was refilled while its flip's table write waited for the controller");
+    if (!reads[$].issued)
+      fail("a read of a host page of block S did not hit while its flip's table write waited");
+    if (reads[$ - 1].issued)
+      fail("a read of the flipped page was issued before the page's line was accepted");
     write_hold = 1'b0;
     check_settled("refill behind a table write");
-    $display("refill behind a table write: %0d refills after the release", refills - refills_before);
+    if (refills != refills_before)
+      fail("block S was refilled after its flip ended, with no other refill of its set");
 
     // The same eviction once the table write is in: a round-robin victim
     // must take the flipped block within four replacements of its set.
@@ -2086,6 +2245,16 @@ module ntw_slice_tb;
     step(100);
     hold_device_completions = 1'b0;
     check_settled("backpressure full tracker");
+
+    // A refill waits while the read port holds two reads
+    read_hold = 1'b1;
+    read_at(make_line(BLOCK_1, 21, 0));
+    read_at(make_line(BLOCK_1, 22, 0), 1);
+    read_at(make_line(BLOCK_1 + 26'd256, 0, 0), 2);
+    wait_scripts();
+    step(30);
+    read_hold = 1'b0;
+    check_settled("backpressure refill behind a full read port");
 
     // Late completion credits
     cpl_delay_min = 40;
@@ -2276,16 +2445,23 @@ module ntw_slice_tb;
   // random: every knob drawn from the seed
   task automatic test_random();
     logic [25:0] block;
+    logic [31:0] bias;
+    logic [71:0] error_bits;
     pool_blocks.delete();
     for (int k = 0; k < 6; k++) begin
-      block = 26'h000_0400 + 26'(256 * random_below(3)) + 26'(8 * random_below(4));
+      block = 26'h000_0400 + 26'(256 * random_below(3));
+      block = block + 26'(8 * random_below(4));
       pool_blocks.push_back(block);
-      set_table_word(BASE_A, block, random_next()[31:0]);
+      bias = random_next()[31:0];
+      set_table_word(BASE_A, block, bias, chance(15));
       set_table_word(BASE_B, block, random_next()[31:0]);
       if (chance(25))
         corrupt_table_word(BASE_A, block, 72'h1 << random_below(72));
-      else if (chance(20))
-        corrupt_table_word(BASE_A, block, (72'h1 << random_below(36)) | (72'h1 << (36 + random_below(36))));
+      else if (chance(20)) begin
+        error_bits = 72'h1 << random_below(36);
+        error_bits = error_bits | (72'h1 << (36 + random_below(36)));
+        corrupt_table_word(BASE_A, block, error_bits);
+      end
     end
     start_slice(BASE_A);
     pool_pages_per_block = 6;
