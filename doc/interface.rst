@@ -859,7 +859,8 @@ Concurrent requests
        is accepted.
    * - A write to a device-biased page while the slice runs a flip of
        another page
-     - It waits until that flip commits, then starts its own flip.
+     - It waits until the running flip ends (its table write and the page's
+       lines at the commit accepted), then starts its own flip.
    * - A device read arriving in the cycle of a flip's compare
      - It is held and issued uncached after the flip, as any read held by it.
    * - A device read selected for issue in the cycle of a flip's compare

@@ -108,3 +108,9 @@ input_pct = [0, 40]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Coverage
+[[coverage.exclude]]
+module = "ntw_slice_tracker"
+text = ["SLOT_WAIT_FLIP: begin", "if (flip_done) begin"]
+reason = "a read misses on the block of a running flip only after a check-bit error in that block's cache entry, which no port can cause, since the flip's way is never a refill's victim"
