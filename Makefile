@@ -25,9 +25,9 @@ ci: check-lock ci-function ci-flow ci-early
 check-lock:
 	$(SIGNOFF) lock
 
-# Bench of each level on the RTL
+# Bench of each level on the RTL, and the mutants of the slice's own bench
 ci-function:
-	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_slice_function
 	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_top_function
 
 # The slice through global placement, its own checks, and equivalence of the
