@@ -991,11 +991,47 @@ both levels, with the real bump positions, decides.
 Port budgets of the slice
 =========================
 
-Every slice port is registered inside the slice. A budget is the share of the
-0.9434 ns core period that the top side of a boundary may use, and the slice
-meets its paths in the rest. One set of budgets holds for all eight
-placements, the mirrored north row included. The table is given in the slice's
-sign-off configuration.
+Every slice port is registered inside the slice and, on the spine side, at
+the top too. A budget is the share of the 0.9434 ns core period that the top
+side of a boundary may use, and the slice meets its paths in the rest. All
+minimum delays are 0 and count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input
+     - Output
+   * - ``ing_``, ``cpl_``, ``drd_``, ``inv_``, ``cfg_``, ``sts_`` (inner edge)
+     - 60% (566 ps)
+     - 60% (566 ps)
+   * - ``mc_`` (outer edge)
+     - 40% (377 ps)
+     - 50% (472 ps)
+   * - every other port, and every port in shift mode
+     - 40%
+     - 40%
+
+The longest top hop to a slice's inner edge is about 500 um with the detour
+around the sensor, which buffered M6 and M7 cross in 250 to 280 ps at the slow
+corner. An input of the slice then needs, at the top, 70 ps of clock to
+output, 280 ps of wire and 85 ps of clock skew between the levels, 435 ps in
+all, which fits in 566 ps. The slice keeps 943.4 - 566 - 28 = 349 ps for its
+input buffer, up to about 100 um of its own wire and the setup time. Outputs
+mirror this: the top needs 280 + 25 + 85 = 390 ps, and the slice keeps 349 ps.
+
+The memory ports meet the die edge 5.4 um from the slice's outer edge, where
+the specification gives 35% (330 ps). At 40% in, 47 ps is left for the top's
+port buffer, wire and skew, and the slice keeps 538 ps. This is needed
+because ``mc_wr_ready`` and ``mc_rd_ready`` drive the load enables of the
+slice's memory port queues directly: a ready taken through a register would
+halve the port's rate. At 50% out, 141 ps is left for the top's buffer and
+wire and a slice clock up to 85 ps late.
+
+Mirroring the north row about x keeps each pin's distance to the spine and to
+the die edge, and pins keep their x order, so one set of budgets holds for all
+eight placements. The same table stands in the slice's sign-off
+configuration, which holds the slice to it.
 
 
 Verification
