@@ -25,10 +25,11 @@ module ntw_device_cache (
     if (random == null)
       random = new(seed ^ 64'h0000_00DE_71CE_CAC4);
     cycle++;
+    // A stray acknowledge may also come during the reset
     if (!rst_n) begin
       due.delete();
       inv_ready <= 1'b0;
-      inv_ack <= 1'b0;
+      inv_ack <= extra_ack;
     end else begin
 
       // One acknowledge per accepted invalidate, in order

@@ -8,6 +8,7 @@ module ntw_mc_model (
   input  int           read_ready_percent,
   input  logic         write_hold,
   input  logic         read_hold,
+  input  logic         done_hold,
   input  int           read_latency_min,
   input  int           read_latency_max,
   input  int           refill_latency,
@@ -105,7 +106,7 @@ module ntw_mc_model (
         foreach (pending[index])
           if (pending[index].due <= cycle)
             ready.push_back(index);
-        if (ready.size() > 0) begin
+        if (ready.size() > 0 && !done_hold) begin
           automatic int pick = ready[random.below(ready.size())];
           current = pending[pick];
           pending.delete(pick);

@@ -264,6 +264,7 @@ package ntw_ref_model;
     longint presented_cycle = -1;
     longint accepted_cycle = -1;
     longint ack_cycle = -1;
+    longint table_cycle = -1;
     int drain_first[$];
   endclass
 
@@ -272,6 +273,7 @@ package ntw_ref_model;
     int word;
     logic [71:0] value;
     logic [28:0] block;
+    logic [45:12] page;
   } table_write_t;
 
   // Reference model
@@ -283,8 +285,9 @@ package ntw_ref_model;
     bit enabled[SLICES];
     logic [36:0] bias_base[SLICES];
 
-    // Effective bias word of each block as the slice sees it
-    logic [31:0] bias_words[logic [28:0]];
+    // Effective bias word of each block as the slice sees it, with the
+    // uncertain flag in bit 32
+    logic [32:0] bias_words[logic [28:0]];
     bit touched_blocks[logic [28:0]];
 
     // Writes
@@ -305,6 +308,7 @@ package ntw_ref_model;
     flip_record committed[logic [45:12]];
     logic [45:12] ack_order[$];
     table_write_t table_writes[SLICES][$];
+    flip_record running[SLICES];
 
     // A read taken this many cycles or more after the write that starts a
     // flip must be held (0 turns the rule off). Tests set it only where the
@@ -333,7 +337,7 @@ package ntw_ref_model;
     endfunction
 
     // Bias state
-    function logic [31:0] bias_word(logic [2:0] slice, logic [25:0] block);
+    function logic [32:0] bias_word(logic [2:0] slice, logic [25:0] block);
       logic [28:0] key = block_key(slice, block);
       logic [36:0] table_line;
       logic [575:0] content;
@@ -346,13 +350,18 @@ package ntw_ref_model;
       if (decoded.double_error)
         bias_words[key] = '1;
       else
-        bias_words[key] = decoded.data[31:0];
+        bias_words[key] = decoded.data[32:0];
       return bias_words[key];
     endfunction
 
     function bit device_biased(logic [45:12] page);
-      logic [31:0] word = bias_word(page[14:12], page[45:20]);
+      logic [32:0] word = bias_word(page[14:12], page[45:20]);
       return word[page[19:15]];
+    endfunction
+
+    function bit uncertain(logic [45:12] page);
+      logic [32:0] word = bias_word(page[14:12], page[45:20]);
+      return word[32];
     endfunction
 
     function bit prompt_now();
@@ -402,6 +411,7 @@ package ntw_ref_model;
       for (int slice = 0; slice < SLICES; slice++) begin
         enabled[slice] = 1'b0;
         table_writes[slice].delete();
+        running[slice] = null;
         refill_pending[slice] = 1'b0;
         reads_in_flight[slice] = 0;
         outstanding_tags[slice] = 0;
@@ -461,7 +471,7 @@ package ntw_ref_model;
       record.address = address;
       record.accept_cycle = cycle;
       record.prompt = prompt_now();
-      record.expect_uncached = !device_biased(page);
+      record.expect_uncached = !device_biased(page) || uncertain(page);
       record.ambiguous = flips.exists(page);
       record.must_hold = 1'b0;
       if (flip_window > 0 && flips.exists(page))
@@ -501,8 +511,10 @@ package ntw_ref_model;
       end else begin
         if (!device_biased(page))
           error($sformatf("device read %h issued cacheable to host-biased page %h", device_id, page));
+        if (uncertain(page))
+          error($sformatf("device read %h issued cacheable to page %h of an uncertain block", device_id, page));
         if (record.expect_uncached)
-          error($sformatf("device read %h accepted while page %h was host-biased, issued cacheable", device_id, page));
+          error($sformatf("device read %h accepted while page %h was host-biased or uncertain, issued cacheable", device_id, page));
         if (record.must_hold)
           error($sformatf("device read %h arrived after the flip of page %h began and was not held", device_id, page));
       end
@@ -512,10 +524,13 @@ package ntw_ref_model;
         error($sformatf("held device read %h issued before its flip committed", device_id));
       if (committed.exists(page)) begin
         flip_record flip = committed[page];
-        if (record.prompt && record.accept_cycle <= flip.ack_cycle - PROMPT_CYCLES)
+        if (record.prompt && record.accept_cycle <= flip.ack_cycle - PROMPT_CYCLES) begin
           foreach (flip.drain_first[index])
             if (!serial_covered.exists(flip.drain_first[index]) || serial_covered[flip.drain_first[index]] >= cycle)
               error($sformatf("held device read %h to page %h issued before the page's buffered lines reached memory", device_id, page));
+          if (flip.table_cycle < 0 || flip.table_cycle >= cycle)
+            error($sformatf("held device read %h to page %h issued before the flip's table write reached memory", device_id, page));
+        end
       end
       record.issued = 1'b1;
       record.uncached = user[8];
@@ -638,6 +653,8 @@ package ntw_ref_model;
         return;
       end
       expected = table_writes[slice].pop_front();
+      if (committed.exists(expected.page) && committed[expected.page].table_cycle < 0)
+        committed[expected.page].table_cycle = cycle;
       if (expected.line != line || expected.word != word)
         error($sformatf("slice %0d table write to line %h word %0d, expected line %h word %0d", slice, line, word, expected.line, expected.word));
       else if (beats[72*word +: 72] != expected.value)
@@ -685,8 +702,23 @@ package ntw_ref_model;
         return;
       end
       flips[page].presented_cycle = cycle;
+      foreach (flips[other])
+        if (other != page && other[14:12] == page[14:12] && flips[other].presented_cycle >= 0 && flips[other].presented_cycle < cycle)
+          error($sformatf("slice %0d invalidate of page %h while page %h waits for its acknowledge", page[14:12], page, other));
+      if (running[page[14:12]] != null)
+        flip_still_running(running[page[14:12]], page);
       if (reads_issued_to(page) != 0)
         error($sformatf("invalidate of page %h sent with %0d cacheable reads to it in flight", page, reads_issued_to(page)));
+    endfunction
+
+    // A slice runs one flip at a time, and a flip ends only when its table
+    // write and the page's lines from the commit are accepted.
+    function void flip_still_running(flip_record flip, logic [45:12] page);
+      if (flip.table_cycle < 0 || flip.table_cycle >= cycle)
+        error($sformatf("slice %0d invalidate of page %h before the table write of the flip of page %h", page[14:12], page, flip.page));
+      foreach (flip.drain_first[index])
+        if (!serial_covered.exists(flip.drain_first[index]) || serial_covered[flip.drain_first[index]] >= cycle)
+          error($sformatf("slice %0d invalidate of page %h before the lines of the flip of page %h", page[14:12], page, flip.page));
     endfunction
 
     function void invalidate_accepted(logic [45:12] page);
@@ -712,11 +744,12 @@ package ntw_ref_model;
       flip.ack_cycle = cycle;
       slice = page[14:12];
       block = page[45:20];
-      bias_words[block_key(slice, block)] = bias_word(slice, block) & ~(32'h1 << page[19:15]);
+      bias_words[block_key(slice, block)] = bias_word(slice, block) & ~(33'h1 << page[19:15]);
       expected.line = bias_base[slice] + 37'(block >> 3);
       expected.word = int'(block[2:0]);
-      expected.value = encode_word({32'h0, bias_words[block_key(slice, block)]});
+      expected.value = encode_word({31'h0, bias_words[block_key(slice, block)]});
       expected.block = block_key(slice, block);
+      expected.page = page;
       table_writes[slice].push_back(expected);
       flips_count[slice]++;
       foreach (lines[address]) begin
@@ -729,6 +762,7 @@ package ntw_ref_model;
             flip.drain_first.push_back(record.writes[index].serial);
       end
       committed[page] = flip;
+      running[slice] = flip;
     endfunction
 
     // End of a test

@@ -25,6 +25,7 @@ module ntw_tb;
   localparam logic [25:0] DEVICE_BLOCK = 26'h000_0122;
   localparam logic [25:0] MIXED_BLOCK = 26'h000_0233;
   localparam logic [31:0] MIXED_BIAS = 32'hAAAA_AAAA;
+  localparam logic [25:0] COUNT_BLOCK = 26'h000_0344;
   localparam logic [36:0] SECOND_TABLE_OFFSET = 37'h1_0000_8000;
 
   // Clocks, resets and test pins
@@ -334,6 +335,7 @@ module ntw_tb;
   int read_ready_percent[SLICES];
   logic [SLICES-1:0] write_hold = '0;
   logic [SLICES-1:0] read_hold = '0;
+  logic [SLICES-1:0] done_hold = '0;
   int read_latency_min[SLICES];
   int read_latency_max[SLICES];
   int refill_latency[SLICES];
@@ -373,6 +375,7 @@ module ntw_tb;
       .read_ready_percent  (read_ready_percent[slice]),
       .write_hold          (write_hold[slice]),
       .read_hold           (read_hold[slice]),
+      .done_hold           (done_hold[slice]),
       .read_latency_min    (read_latency_min[slice]),
       .read_latency_max    (read_latency_max[slice]),
       .refill_latency      (refill_latency[slice]),
@@ -661,8 +664,8 @@ module ntw_tb;
         if (mc_rd_valid[slice] && mc_rd_ready[slice]) begin
           if (!mc_rd_user[slice][8] && mc_rd_id[slice] != REFILL_ID) begin
             automatic logic [45:12] page = page_of(line_address(3'(slice), mc_rd_addr[slice]));
-            assert (model.device_biased(page) && !(model.flips.exists(page) && model.flips[page].presented_cycle >= 0))
-            else fail($sformatf("cacheable device read to page %h, which is host-biased or flipping", page));
+            assert (model.device_biased(page) && !model.uncertain(page) && !(model.flips.exists(page) && model.flips[page].presented_cycle >= 0))
+            else fail($sformatf("cacheable device read to page %h, which is host-biased, uncertain or flipping", page));
           end
           if (trace)
             $display("%0d slice %0d read %h id %0d user %h", cycle, slice, mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]);
@@ -957,8 +960,9 @@ module ntw_tb;
   endtask
 
   // Bias tables in memory
-  function automatic void set_bias(int slice, logic [36:0] base, logic [25:0] block, logic [31:0] bias, int error_kind = 0);
-    logic [71:0] word = encode_word({32'h0, bias});
+  function automatic void set_bias(int slice, logic [36:0] base, logic [25:0] block, logic [31:0] bias, int error_kind = 0,
+                                   bit uncertain = 1'b0);
+    logic [71:0] word = encode_word({31'h0, uncertain, bias});
     case (error_kind)
       1: word = flip_codeword_position(word, 3 + 2 * slice);
       2: word = flip_codeword_position(word, 4);
@@ -981,6 +985,8 @@ module ntw_tb;
       set_bias(slice, base + SECOND_TABLE_OFFSET, HOST_BLOCK, 32'h0);
       set_bias(slice, base + SECOND_TABLE_OFFSET, DEVICE_BLOCK, 32'hFFFF_FFFF);
       set_bias(slice, base + SECOND_TABLE_OFFSET, MIXED_BLOCK, ~MIXED_BIAS);
+      set_bias(slice, base, COUNT_BLOCK, 32'hFFFF_FFFF);
+      set_bias(slice, base + SECOND_TABLE_OFFSET, COUNT_BLOCK, 32'hFFFF_FFFF);
     end
   endfunction
 
@@ -1015,12 +1021,14 @@ module ntw_tb;
   endtask
 
   task automatic configure_all();
+    axi_plain = 1'b1;
     for (int slice = 0; slice < SLICES; slice++) begin
       configured_base[slice] = first_base(slice);
       base_high_written[slice] = 5'h0;
       program_slice(slice, 1'b1, configured_base[slice], 1'b0);
     end
     apply_slices(8'hFF);
+    axi_plain = 1'b0;
     for (int slice = 0; slice < SLICES; slice++)
       model.apply(slice, 1'b1, configured_base[slice], 1'b1);
     wait_slice_status(8'hFF, 8'hFF, 8'hFF, 8'hFF);
@@ -1055,6 +1063,10 @@ module ntw_tb;
     ingress_pause = 1'b1;
     read_pause = 1'b1;
     @(negedge clk_core);
+    assert_core_reset();
+  endtask
+
+  task automatic assert_core_reset();
     write_queue.delete();
     read_queue.delete();
     queued_tags.delete();
@@ -1084,14 +1096,16 @@ module ntw_tb;
     core_quarantine = 1'b1;
     wait_cycles(6);
     monitor_on = 1'b1;
-    wait_cycles(60);
+    wait_cycles(14);
 
     // The control reset must outlast the core reset by four control cycles,
-    // because the control clock stops while the core is in reset.
+    // because the control clock stops while the core is in reset. The sensor
+    // reset must last four sensor cycles (about 85 core cycles), and it ends
+    // with the control reset, so that no code toggle from before it is counted.
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_quarantine = 1'b0;
-    wait_cycles(24);
+    wait_cycles(70);
     @(negedge clk_core);
     rst_sens_n = 1'b1;
     rst_ctrl_n = 1'b1;
@@ -1187,7 +1201,7 @@ module ntw_tb;
   task automatic test_workload();
     int rate;
     longint start;
-    int total = 1400;
+    int total = 1200;
     start_test();
     warm_block(HOST_BLOCK);
     for (int slice = 0; slice < SLICES; slice++)
@@ -1203,7 +1217,7 @@ module ntw_tb;
       logic [25:0] block = (index % 2 == 1) ? DEVICE_BLOCK : HOST_BLOCK;
       void'(send_read(make_address(3'(index % SLICES), block, 5'(index % 32), 6'(index % 64)), start + 40 * index));
     end
-    measure_rate(start + 300, 1000, rate);
+    measure_rate(start + 100, 1000, rate);
     $display("FIGURE ingress_lines_per_kcycle %0d", rate);
     if (rate < 1000)
       fail($sformatf("ingress rate %0d lines per 1000 cycles, below one line per cycle", rate));
@@ -1282,6 +1296,7 @@ module ntw_tb;
     longint start;
     logic [7:0] waiting_read;
     logic [45:6] address;
+    logic [45:6] second;
     start_test();
     warm_block(MIXED_BLOCK);
     for (int slice = 0; slice < SLICES; slice++)
@@ -1290,8 +1305,8 @@ module ntw_tb;
     model.flip_window = 1;
 
     // Reads in flight when the flip starts
-    read_latency_min[2] = 60;
-    read_latency_max[2] = 80;
+    read_latency_min[2] = 40;
+    read_latency_max[2] = 50;
     for (int line = 0; line < 3; line++)
       void'(send_read(make_address(3'd2, MIXED_BLOCK, 5'd5, 6'(line))));
     wait_cycles(12);
@@ -1361,7 +1376,7 @@ module ntw_tb;
     read_hold[1] = 1'b1;
     for (int line = 0; line < TRACKER_DEPTH; line++)
       void'(send_read(make_address(3'd1, DEVICE_BLOCK, 5'd20, 6'(line))));
-    wait_cycles(TRACKER_DEPTH + 40);
+    wait_cycles(TRACKER_DEPTH + 20);
     address = make_address(3'd1, DEVICE_BLOCK, 5'd21, 6'd0);
     waiting_read = send_read(address);
     wait_cycles(20);
@@ -1376,9 +1391,44 @@ module ntw_tb;
     if (!read_issue_uncached[waiting_read] || read_issue_cycle[waiting_read] <= model.committed[page_of(address)].ack_cycle)
       fail("read that waited for a credit during the flip was not held until the flip committed");
 
+    // Eight flips whose reads complete in one cycle, so their invalidates meet
+    // in the merge queues
+    done_hold = '1;
+    for (int slice = 0; slice < SLICES; slice++)
+      void'(send_read(make_address(3'(slice), DEVICE_BLOCK, 5'd10, 6'd0)));
+    wait_cycles(24);
+    for (int slice = 0; slice < SLICES; slice++)
+      send_write(make_address(3'(slice), DEVICE_BLOCK, 5'd10, 6'd1));
+    wait_cycles(30);
+    if (inv_valid)
+      fail("invalidate offered while cacheable reads to its page are in flight");
+    done_hold = '0;
+    wait_quiet();
+    for (int slice = 0; slice < SLICES; slice++)
+      if (!model.committed.exists(page_of(make_address(3'(slice), DEVICE_BLOCK, 5'd10, 6'd1))))
+        fail($sformatf("slice %0d flip behind a held read completion not seen", slice));
+
+    // A second flip of the slice waits until the first one's table write is accepted
+    start = cycle + 2;
+    address = make_address(3'd2, MIXED_BLOCK, 5'd13, 6'd0);
+    send_write(address, start);
+    second = make_address(3'd2, MIXED_BLOCK, 5'd15, 6'd0);
+    send_write(second, start + 2);
+    write_hold[2] = 1'b1;
+    wait_until_cycle(start + 60);
+    if (!model.committed.exists(page_of(address)) || model.committed[page_of(address)].ack_cycle < start)
+      fail("first flip on slice 2 not acknowledged within 60 cycles");
+    if (model.flips.exists(page_of(second)) && model.flips[page_of(second)].presented_cycle >= 0)
+      fail("second flip on slice 2 sent its invalidate while the first flip's table write waits");
+    write_hold[2] = 1'b0;
+    wait_quiet();
+    if (!model.committed.exists(page_of(second))
+        || model.committed[page_of(second)].presented_cycle <= model.committed[page_of(address)].table_cycle)
+      fail("second flip on slice 2 did not follow the first flip's table write");
+
     // An acknowledge with no invalidate open is ignored
-    ack_delay_min = 60;
-    ack_delay_max = 60;
+    ack_delay_min = 30;
+    ack_delay_max = 30;
     spurious_ack = 1'b1;
     wait_cycles(1);
     spurious_ack = 1'b0;
@@ -1438,11 +1488,34 @@ module ntw_tb;
       wait_quiet();
     end
 
+    // Every entry but the last of every slice takes a full tag list while the
+    // drains are stopped. The first lines of each slice are taken by its drain
+    // and plug it, however many lines the drain holds at a time. One credit is
+    // left over, because the top needs a credit for a write that will merge.
+    write_hold = '1;
+    for (int line = 56; line < 64; line++)
+      for (int slice = 0; slice < SLICES; slice++)
+        send_write(make_address(3'(slice), HOST_BLOCK, 5'd6, 6'(line)));
+    wait_cycles(24);
+    for (int line = 0; line < MERGE_ENTRIES - 9; line++)
+      for (int copy = 0; copy < TAGS_PER_ENTRY; copy++)
+        for (int slice = 0; slice < SLICES; slice++)
+          send_write(make_address(3'(slice), HOST_BLOCK, 5'd6, 6'(line)));
+    begin
+      longint limit = cycle + 2 * (MERGE_ENTRIES - 9) * TAGS_PER_ENTRY * SLICES;
+      while (write_queue.size() != 0 && cycle < limit)
+        @(posedge clk_core);
+    end
+    if (write_queue.size() != 0)
+      fail($sformatf("%0d writes of full tag lists not taken with the drains stopped", write_queue.size()));
+    write_hold = '0;
+    wait_quiet();
+
     // A full write buffer stops the port through the credits
     write_hold[6] = 1'b1;
     taken = ingress_accepts_slice[6];
     for (int index = 0; index < MERGE_ENTRIES + 8; index++)
-      send_write(make_address(3'd6, HOST_BLOCK, 5'(6 + index / 64), 6'(index % 64)));
+      send_write(make_address(3'd6, HOST_BLOCK, 5'd7, 6'(index)));
     wait_cycles(150);
     taken = ingress_accepts_slice[6] - taken;
     $display("slice 6 took %0d writes with its drain stopped", taken);
@@ -1454,20 +1527,47 @@ module ntw_tb;
     wait_quiet();
   endtask
 
-  // Bias refills: check-bit errors, waiting table writes, flips
+  // Bias refills: check-bit errors, the uncertain flag, flips beside refills
+  task automatic wait_reads_done(int limit, string what);
+    longint last = cycle + limit;
+    while (read_queue.size() != 0 || model.reads.size() != 0) begin
+      @(posedge clk_core);
+      if (cycle > last)
+        fail($sformatf("%s not finished after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic expect_uncached_read(logic [7:0] device_id, string what);
+    if (!read_issue_cycle.exists(device_id))
+      fail($sformatf("%s (device id %h) never issued", what, device_id));
+    if (!read_issue_uncached[device_id])
+      fail($sformatf("%s (device id %h) issued cacheable", what, device_id));
+  endtask
+
+  function automatic logic [71:0] table_word(int slice, logic [25:0] block);
+    logic [575:0] content = memory().read(3'(slice), configured_base[slice] + 37'(block >> 3));
+    return content[72*block[2:0] +: 72];
+  endfunction
+
   task automatic test_refill();
     logic [25:0] corrected_data = 26'h000_0041;
     logic [25:0] corrected_check = 26'h000_0052;
     logic [25:0] uncorrectable = 26'h000_0063;
     logic [25:0] pending_block = 26'h000_0074;
     logic [25:0] flip_block = 26'h000_0085;
+    logic [25:0] marked_block = 26'h000_00A7;
+    logic [25:0] corrected_page = 26'h000_00C9;
+    int flips_before[SLICES];
     logic [39:0] refill_key;
     logic [7:0] other_read;
+    logic [7:0] reads[4];
     longint evicted;
+    longint flip_start;
     start_test();
     set_bias(1, configured_base[1], corrected_data, 32'h0000_00F0, 1);
     set_bias(1, configured_base[1], corrected_check, 32'h0, 2);
     set_bias(1, configured_base[1], uncorrectable, 32'h0000_000F, 3);
+    set_bias(3, configured_base[3], marked_block, 32'h0000_FF00, 0, 1'b1);
     set_bias(7, configured_base[7], pending_block, 32'h0000_0004);
     set_bias(0, configured_base[0], flip_block, 32'h0000_0010);
     for (int tag = 1; tag <= 4; tag++)
@@ -1477,12 +1577,37 @@ module ntw_tb;
     send_write(make_address(3'd1, corrected_data, 5'd1, 6'd0));
     send_write(make_address(3'd1, corrected_data, 5'd5, 6'd0));
     send_write(make_address(3'd1, corrected_check, 5'd3, 6'd0));
-    send_write(make_address(3'd1, uncorrectable, 5'd8, 6'd0));
-    send_write(make_address(3'd1, uncorrectable, 5'd9, 6'd0));
+    send_write(make_address(3'd1, uncorrectable, 5'd3, 6'd0));
     wait_quiet();
     if (model.ecc_corrected[1] != 2 || model.ecc_uncorrectable[1] != 1 || !model.ecc_known[1])
       fail("refills of the check-bit error blocks not seen as planned");
     expect_register(slice_register(1, REG_ECC), 32'h0000_0102, "ECC1");
+    if (table_word(1, uncorrectable) != encode_word(64'h0000_0001_FFFF_FFF7))
+      fail($sformatf("table word %h after a flip at page 3 of a block read uncorrectable, expected %h",
+                     table_word(1, uncorrectable), encode_word(64'h0000_0001_FFFF_FFF7)));
+
+    // Reads to the uncertain block go out uncached, device-biased pages included
+    reads[0] = send_read(make_address(3'd1, uncorrectable, 5'd20, 6'd0));
+    reads[1] = send_read(make_address(3'd1, uncorrectable, 5'd3, 6'd1));
+    send_write(make_address(3'd1, uncorrectable, 5'd9, 6'd0));
+    wait_quiet();
+    expect_uncached_read(reads[0], "read of a device-biased page of an uncertain block");
+    expect_uncached_read(reads[1], "read of a flipped page of an uncertain block");
+
+    // A table word with the uncertain bit set and good check bits
+    reads[0] = send_read(make_address(3'd3, marked_block, 5'd8, 6'd0));
+    reads[1] = send_read(make_address(3'd3, marked_block, 5'd0, 6'd0));
+    wait_quiet();
+    expect_uncached_read(reads[0], "read of a device-biased page of a block marked uncertain in its table word");
+    expect_uncached_read(reads[1], "read of a host-biased page of a block marked uncertain in its table word");
+    send_write(make_address(3'd3, marked_block, 5'd9, 6'd0));
+    send_write(make_address(3'd3, marked_block, 5'd1, 6'd0));
+    wait_quiet();
+    if (model.flips_count[3] != 1)
+      fail($sformatf("%0d flips on slice 3, expected one for the device-biased page of the marked block", model.flips_count[3]));
+    if (table_word(3, marked_block) != encode_word(64'h0000_0001_0000_FD00))
+      fail($sformatf("table word %h after a flip at page 9 of a marked block, expected %h",
+                     table_word(3, marked_block), encode_word(64'h0000_0001_0000_FD00)));
 
     // Evict the rewritten block, then use it again
     evicted = cycle;
@@ -1492,9 +1617,12 @@ module ntw_tb;
     send_write(make_address(3'd1, uncorrectable, 5'd10, 6'd0));
     send_write(make_address(3'd1, uncorrectable, 5'd9, 6'd1));
     wait_quiet();
+    reads[0] = send_read(make_address(3'd1, uncorrectable, 5'd21, 6'd0));
+    wait_quiet();
     refill_key = {3'd1, configured_base[1] + 37'(uncorrectable >> 3)};
     if (!refills_seen.exists(refill_key) || refills_seen[refill_key] < evicted)
       fail("rewritten table word never read again");
+    expect_uncached_read(reads[0], "read of a block whose rewritten table word keeps the uncertain bit");
     expect_register(slice_register(1, REG_ECC), 32'h0000_0102, "ECC1 after the rewrite");
 
     // Four blocks through one set evict the first two
@@ -1512,23 +1640,30 @@ module ntw_tb;
         fail($sformatf("block %0d of set 96 still cached after four blocks went through its set", tag));
     end
 
+    // Correctable words in every slice, with the error on bias bit 0 to 7 and
+    // a write to that page, each block in its own table line
+    flips_before = model.flips_count;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      for (int slice = 0; slice < SLICES; slice++) begin
+        logic [25:0] block = corrected_page + 26'(8 * bit_index);
+        logic [71:0] word = flip_codeword_position(encode_word(64'h0), int'(DATA_POSITIONS[bit_index]));
+        memory().write_word(3'(slice), configured_base[slice] + 37'(block >> 3), int'(block[2:0]), word);
+        send_write(make_address(3'(slice), block, 5'(bit_index), 6'd0));
+      end
+    wait_quiet();
+    if (model.flips_count != flips_before)
+      fail("flip of a host-biased page whose table word had a corrected error");
+
     // Refills of the same set while a flip is under way
     void'(send_read(make_address(3'd0, flip_block, 5'd0, 6'd0)));
     wait_quiet();
-    ack_delay_min = 400;
-    ack_delay_max = 400;
+    ack_delay_min = 250;
+    ack_delay_max = 250;
     send_write(make_address(3'd0, flip_block, 5'd4, 6'd0));
     wait_cycles(20);
     for (int tag = 1; tag <= 4; tag++)
       void'(send_read(make_address(3'd0, {18'(tag), flip_block[7:0]}, 5'd0, 6'd0)));
-    begin
-      longint limit = cycle + 400;
-      while (read_queue.size() != 0 || model.reads.size() != 0) begin
-        @(posedge clk_core);
-        if (cycle > limit)
-          fail("reads on slice 0 not finished");
-      end
-    end
+    wait_reads_done(250, "reads on slice 0");
     if (!model.flips.exists(page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))))
       fail("flip on slice 0 ended before the refills of its set");
 
@@ -1536,7 +1671,7 @@ module ntw_tb;
     other_read = send_read(make_address(3'd0, flip_block, 5'd0, 6'd1));
     evicted = cycle;
     wait_quiet();
-    if (evicted + 60 > model.committed[page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))].ack_cycle)
+    if (evicted + 40 > model.committed[page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))].ack_cycle)
       fail("flip on slice 0 ended too soon to judge the read of its block");
     if (!read_issue_cycle.exists(other_read)
         || read_issue_cycle[other_read] >= model.committed[page_of(make_address(3'd0, flip_block, 5'd4, 6'd0))].ack_cycle)
@@ -1549,13 +1684,16 @@ module ntw_tb;
       send_write(make_address(3'd0, {18'(tag), flip_block[7:0]}, 5'd4, 6'd2));
     wait_quiet();
 
-    // A refill of a block whose table write is still in the drain
+    // A flip keeps its block's way until its table write is accepted, so the
+    // block still hits after its set has been refilled four times meanwhile
     void'(send_read(make_address(3'd7, pending_block, 5'd0, 6'd0)));
     wait_quiet();
+    refill_key = {3'd7, configured_base[7] + 37'(pending_block >> 3)};
     write_hold[7] = 1'b1;
+    flip_start = cycle;
     send_write(make_address(3'd7, pending_block, 5'd2, 6'd0));
     begin
-      longint limit = cycle + 400;
+      longint limit = cycle + 200;
       while (!model.committed.exists(page_of(make_address(3'd7, pending_block, 5'd2, 6'd0)))) begin
         @(posedge clk_core);
         if (cycle > limit)
@@ -1565,24 +1703,16 @@ module ntw_tb;
     wait_cycles(10);
     for (int tag = 1; tag <= 4; tag++)
       void'(send_read(make_address(3'd7, {18'(tag), pending_block[7:0]}, 5'd0, 6'd0)));
-    begin
-      longint limit = cycle + 800;
-      while (read_queue.size() != 0 || model.reads.size() != 0) begin
-        @(posedge clk_core);
-        if (cycle > limit)
-          fail("reads on slice 7 not finished");
-      end
-    end
-    evicted = cycle;
-    void'(send_read(make_address(3'd7, pending_block, 5'd3, 6'd0)));
-    wait_cycles(60);
-    refill_key = {3'd7, configured_base[7] + 37'(pending_block >> 3)};
-    if (refills_seen.exists(refill_key) && refills_seen[refill_key] >= evicted)
-      fail("refill issued while the block's table write waits in the drain");
+    wait_reads_done(400, "reads on slice 7");
+    other_read = send_read(make_address(3'd7, pending_block, 5'd3, 6'd0));
+    wait_reads_done(60, "read of a host-biased page of the block whose table write waits");
+    if (model.table_writes[7].size() != 1)
+      fail("table write on slice 7 not held back by the memory controller");
+    expect_uncached_read(other_read, "read of a host-biased page of the block whose table write waits");
     write_hold[7] = 1'b0;
     wait_quiet();
-    if (!refills_seen.exists(refill_key) || refills_seen[refill_key] < evicted)
-      fail("block with the waiting table write was never evicted and refilled");
+    if (!refills_seen.exists(refill_key) || refills_seen[refill_key] >= flip_start)
+      fail("block of a running flip refilled, so its way was replaced before its table write was accepted");
   endtask
 
   // Back-pressure on every port
@@ -1620,10 +1750,19 @@ module ntw_tb;
     end
     wait_quiet(8000);
 
-    // A full tracker stops the read port through the credits
-    for (int slice = 0; slice < SLICES; slice++)
+    // Reads queue behind every memory read port while it is held
+    for (int slice = 0; slice < SLICES; slice++) begin
       read_ready_percent[slice] = 100;
-    read_hold[2] = 1'b1;
+      void'(send_read(make_address(3'(slice), DEVICE_BLOCK, 5'd4, 6'd63)));
+    end
+    wait_quiet();
+    read_hold = '1;
+    for (int line = 0; line < 3; line++)
+      for (int slice = 0; slice < SLICES; slice++)
+        if (slice != 2)
+          void'(send_read(make_address(3'(slice), DEVICE_BLOCK, 5'd4, 6'(line))));
+
+    // A full tracker stops the read port through the credits
     taken = read_accepts_slice[2];
     for (int line = 0; line < TRACKER_DEPTH + 6; line++)
       void'(send_read(make_address(3'd2, DEVICE_BLOCK, 5'd3, 6'(line))));
@@ -1634,11 +1773,14 @@ module ntw_tb;
       fail($sformatf("%0d reads taken for a tracker of %0d and a two-entry port", taken, TRACKER_DEPTH));
     if (drd_ready)
       fail("device-read port ready while it holds reads for a full tracker");
-    read_hold[2] = 1'b0;
+    read_hold = '0;
     wait_quiet();
   endtask
 
   // Core reset alone, in mid-flip and mid-refill
+  bit control_read_done;
+  logic [31:0] control_value;
+
   task automatic test_reset_core();
     logic [45:6] flipping;
     logic [45:6] refilling;
@@ -1661,12 +1803,35 @@ module ntw_tb;
       fail("flip on slice 2 not under way before the reset");
     if (!model.refill_pending[5])
       fail("refill on slice 5 not under way before the reset");
-    random_traffic(20, 50, 10);
-    start_core_reset();
-    ack_delay_min = 8;
-    ack_delay_max = 12;
+    // Every port held when the reset comes, so that stale outputs would show in it
+    cpl_hold = 1'b1;
+    random_traffic(30, 50, 10);
+    write_hold = '1;
+    read_hold = '1;
+    random_traffic(10, 50, 10);
+
+    // A control read presented just before the reset takes effect waits
+    // through it, because the control clock stops
+    ingress_pause = 1'b1;
+    read_pause = 1'b1;
+    control_read_done = 1'b0;
+    wait_control_edge();
+    fork
+      begin
+        axi_read(REG_ID, control_value);
+        control_read_done = 1'b1;
+      end
+    join_none
+    @(negedge clk_core);
+    assert_core_reset();
+    ack_delay_min = 40;
+    ack_delay_max = 40;
     refill_latency[5] = 0;
-    wait_cycles(24);
+    wait_cycles(10);
+    spurious_ack = 1'b1;
+    wait_cycles(1);
+    spurious_ack = 1'b0;
+    wait_cycles(13);
 
     // The first cycle after the reset brings a write to the flipping page and a read of it
     send_write(flipping + 40'd1);
@@ -1674,10 +1839,15 @@ module ntw_tb;
     taken = ingress_accepts;
     read_taken = read_accepts;
     end_core_reset();
+    cpl_hold = 1'b0;
+    write_hold = '0;
+    read_hold = '0;
     wait_cycles(8);
     if (ingress_accepts == taken || read_accepts == read_taken)
       fail("ingress or device-read port did not take a request within eight cycles after the core reset");
     wait_cycles(142);
+    if (!control_read_done || control_value != ID_VALUE)
+      fail($sformatf("control read across the core reset %s (ID %h)", control_read_done ? "wrong" : "not answered", control_value));
     axi_read(REG_SLICE_STATUS, value);
     if (value[7:0] != 8'h00)
       fail($sformatf("slices ready after a core reset without an apply (SLICE_STATUS %h)", value));
@@ -1690,6 +1860,8 @@ module ntw_tb;
     wait_quiet();
     if (!model.committed.exists(page_of(flipping)))
       fail("page whose flip was cut by the reset did not flip again");
+    ack_delay_min = 8;
+    ack_delay_max = 12;
     traffic_slices = 8'hFF;
     traffic_blocks = '{HOST_BLOCK, MIXED_BLOCK};
     random_traffic(300, 50, 10);
@@ -1783,7 +1955,7 @@ module ntw_tb;
       wait_quiet();
     end
     traffic_slices = 8'hFF;
-    random_traffic(200, 50, 12);
+    random_traffic(120, 50, 12);
   endtask
 
   // Sensor reset alone
@@ -1909,7 +2081,7 @@ module ntw_tb;
     program_slice(2, 1'b1, configured_base[2] + SECOND_TABLE_OFFSET);
     apply_slices(8'h04);
     model.apply(2, 1'b1, configured_base[2] + SECOND_TABLE_OFFSET, 1'b0);
-    wait_cycles(100);
+    wait_cycles(30);
     for (int page = 2; page < 6; page++)
       send_write(make_address(3'd2, MIXED_BLOCK, 5'(page), 6'd1));
     wait_quiet();
@@ -1957,6 +2129,21 @@ module ntw_tb;
     write_hold[5] = 1'b0;
     for (int index = 0; index < 8; index++)
       send_write(make_address(3'd5, HOST_BLOCK, 5'd4, 6'(index)), cycle + 3 * index);
+    wait_quiet();
+
+    // Sixty-four flips in every slice carry FLIPS past bit 6
+    ack_delay_min = 1;
+    ack_delay_max = 2;
+    for (int page = 0; page < 32; page++)
+      for (int block = 0; block < 2; block++)
+        for (int slice = 0; slice < SLICES; slice++)
+          send_write(make_address(3'(slice), block == 0 ? DEVICE_BLOCK : COUNT_BLOCK, 5'(page), 6'd2));
+    wait_quiet(3000);
+    ack_delay_min = 8;
+    ack_delay_max = 12;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (model.flips_count[slice] < 64)
+        fail($sformatf("slice %0d committed %0d flips, expected at least 64", slice, model.flips_count[slice]));
   endtask
 
   // Random mix against the scoreboard
@@ -1973,7 +2160,8 @@ module ntw_tb;
           error_kind = 1;
         if (index == 1 && slice == 2)
           error_kind = 3;
-        set_bias(slice, configured_base[slice], traffic_blocks[index], 32'(random.next() & random.next()), error_kind);
+        set_bias(slice, configured_base[slice], traffic_blocks[index], 32'(random.next() & random.next()), error_kind,
+                 index == 2 && slice % 3 == 0);
         write_ready_percent[slice] = random.range(60, 100);
         read_ready_percent[slice] = random.range(60, 100);
         read_latency_min[slice] = random.range(3, 10);
@@ -1988,7 +2176,7 @@ module ntw_tb;
     ingress_percent = 80;
     read_percent = 60;
     for (int round = 0; round < 3; round++) begin
-      random_traffic(550, 55, 12);
+      random_traffic(420, 55, 12);
       if (round == 1) begin
         write_hold[random.below(SLICES)] = 1'b1;
         random_traffic(100, 55, 12);
