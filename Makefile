@@ -8,9 +8,9 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_ROOT
 
 SIGNOFF ?= signoff
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 
-.PHONY: all ci ci-function ci-flow ci-early model check-lock clean
+.PHONY: all ci ci-function ci-function-slice ci-function-top ci-flow ci-early model check-lock clean
 
 all: ci
 
@@ -25,10 +25,15 @@ ci: check-lock ci-function ci-flow ci-early
 check-lock:
 	$(SIGNOFF) lock
 
-# Bench of each level on the RTL, and the mutants of the slice's own bench
-ci-function:
+# Bench and mutants of each level on the RTL. The three groups of checks are
+# independent, so CI runs them side by side (make -j 3 ci).
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
 	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_slice_function
-	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/ci_top_function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 # The slice through global placement, its own checks, and equivalence of the
 # placed netlist with the RTL
