@@ -976,7 +976,10 @@ The design is correct only if the chip around it keeps these rules.
    response from before a core reset arrives after it.
 #. The control master follows ``ctl_phase`` as described under "Control
    port", and is reset with ``rst_ctrl_n`` or has no access open when that
-   reset comes.
+   reset comes. It also has no access open when ``rst_core_n`` is asserted:
+   the synchronized core reset stops ``clk_ctrl`` at the end of a cycle that
+   can still show ``ctl_phase`` = 1, so a transfer presented in that cycle is
+   not taken, and a read open at that point is never answered.
 #. Software reserves the lines of every bias table, which neither the host
    nor the device may write.
 
