@@ -1,5 +1,5 @@
 # Equivalence of the netlists with the RTL, proved by eqcheck
-# Run as make -f tools/eqcheck.mk TARGET, or include after tools/slice.mk and tools/top.mk.
+# Run as make -f tools/equivalence.mk TARGET, or include after tools/slice.mk and tools/top.mk.
 
 EQCHECK_TOOLS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
@@ -49,7 +49,7 @@ for source in $(2); do \
 done
 endef
 
-.PHONY: slice-eqcheck-inputs slice-eqcheck slice-eqcheck-broken top-eqcheck-inputs top-eqcheck
+.PHONY: slice-equiv-inputs slice-equiv slice-equiv-broken top-equiv-inputs top-equiv
 
 # Slice
 # The placed database holds scan flops and stitched chains, so scan_en is held at 0 and
@@ -59,7 +59,7 @@ SLICE_EQCHECK = $(EQCHECK_WORK)/ntw_slice
 
 # eqcheck refuses a path through a symbolic link and inputs in its own folder. build/ is
 # a link, so each check runs in the real folder (cd -P) with its inputs in in/ below it.
-slice-eqcheck-inputs:
+slice-equiv-inputs:
 	$(call eqcheck_fresh,$(SLICE_PLACED),$(SLICE_RTL) $(SLICE_NETLIST))
 	rm -rf $(SLICE_EQCHECK)
 	mkdir -p $(SLICE_EQCHECK)/in
@@ -75,13 +75,13 @@ slice-eqcheck-inputs:
 	    $(SLICE_RTL) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 	$(call eqcheck_job,ntw_slice,$(EQCHECK_LIBERTY) $(SLICE_MACRO_LIBERTY)) > $(SLICE_EQCHECK)/job.yaml
 
-slice-eqcheck: slice-eqcheck-inputs
+slice-equiv: slice-equiv-inputs
 	$(call eqcheck_run,$(SLICE_EQCHECK),0)
 
 # The check must find a fault put into a copy of the netlist. The nets on D and SI of the
 # drd_credit flop are exchanged there, so that with scan_en at 0 the flop takes its chain
 # neighbour's value, and only exit 1 (a difference) passes.
-slice-eqcheck-broken: slice-eqcheck-inputs
+slice-equiv-broken: slice-equiv-inputs
 	rm -rf $(SLICE_EQCHECK)_broken
 	mkdir -p $(SLICE_EQCHECK)_broken
 	cp -r $(SLICE_EQCHECK)/in $(SLICE_EQCHECK)/job.yaml $(SLICE_EQCHECK)_broken/
@@ -95,7 +95,7 @@ slice-eqcheck-broken: slice-eqcheck-inputs
 # clocks over to clk_core.
 TOP_EQCHECK = $(EQCHECK_WORK)/ntw_top
 
-top-eqcheck-inputs:
+top-equiv-inputs:
 	$(call eqcheck_fresh,$(TOP_NETLIST),$(TOP_RTL))
 	rm -rf $(TOP_EQCHECK)
 	mkdir -p $(TOP_EQCHECK)/in
@@ -108,5 +108,5 @@ top-eqcheck-inputs:
 	    $(TOP_RTL) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 	$(call eqcheck_job,ntw_top,$(EQCHECK_LIBERTY) $(call top_flow_var,ADDITIONAL_LIBS)) > $(TOP_EQCHECK)/job.yaml
 
-top-eqcheck: top-eqcheck-inputs
+top-equiv: top-equiv-inputs
 	$(call eqcheck_run,$(TOP_EQCHECK),0)
