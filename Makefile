@@ -16,7 +16,7 @@ all: ci
 
 include tools/slice.mk
 include tools/top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 -include mk/model.mk
 
 # Checks on every landing
@@ -37,7 +37,7 @@ ci-function-top:
 
 # The slice through global placement, its own checks, and equivalence of the
 # placed netlist with the RTL
-ci-flow: slice-place slice-eqcheck
+ci-flow: slice-place slice-equiv
 
 # Constraints and taps of every level before routing
 ci-early: slice-place slice-views top-synth
