@@ -46,7 +46,7 @@ SLICE_MACRO_LEF = $(ASAP7_DIR)/lef/fakeram_256x64.lef \
                   $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
 
 # Flow: laypnr runs every stage; the -o options keep make from redoing synthesis.
-SLICE_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
+SLICE_FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
     WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
     -o $(SLICE_NETLIST) -o $(SLICE_NETLIST_SDC)
@@ -101,7 +101,7 @@ slice-floorplan: slice-synth
 slice-place: slice-synth $(SLICE_STAMPS)/flow.sha
 	if [ $(SLICE_STAMPS)/flow.sha -nt $(SLICE_RESULTS)/2_1_floorplan.odb ]; then rm -f $(SLICE_RESULTS)/[2-6]_*; fi
 	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
-	$(MAKE) -f $(PROJECT_ROOT)/tools/slice.mk slice-def slice-check
+	$(MAKE) -j 1 -f $(PROJECT_ROOT)/tools/slice.mk slice-def slice-check
 
 # A DEF beside each saved database, since other tools cannot read laypnr's .odb
 slice-def:

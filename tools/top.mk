@@ -29,7 +29,7 @@ TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # Slice views other than the slice's own build, such as a stand-in abstract
 TOP_SLICE_VIEWS ?=
 
-TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) -j 1 --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
 	SDC_FILE=$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
@@ -70,7 +70,7 @@ top-floorplan:
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-defs
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-defs
 
 # Global placement, then repair and legalisation, so that the checks see cells on rows,
 # and timing repair of the placed top.
@@ -78,13 +78,13 @@ top-place:
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(TOP_FLOW) do-3_6_place_repair_timing
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-defs
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-defs
 
 # Clock tree and global route, for a congestion estimate only
 # Repair is left out, because the port budgets are not yet rebased on the built tree.
 top-grt:
 	$(TOP_FLOW) SKIP_CTS_REPAIR_TIMING=1 SKIP_INCREMENTAL_REPAIR=1 do-cts do-5_1_grt
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) top-defs
+	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-defs
 
 top-defs:
 	$(TOP_FLOW) all_defs
