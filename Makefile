@@ -38,12 +38,12 @@ ci-function-top:
 # The slice through global placement, its own checks, and equivalence of the
 # placed netlist with the RTL
 ci-flow: slice-place
-	$(MAKE) slice-equiv
+	$(MAKE) -j 1 slice-equiv
 
 # Constraints and taps of every level before routing
 ci-early: slice-place
-	$(MAKE) slice-views
-	$(MAKE) top-synth
+	$(MAKE) -j 1 slice-views
+	$(MAKE) -j 1 top-synth
 	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.def --out build/signoff/ci_slice_early
 	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) --out build/signoff/ci_top_early
 
