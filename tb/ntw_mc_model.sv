@@ -12,6 +12,7 @@ module ntw_mc_model (
   input  int           read_latency_min,
   input  int           read_latency_max,
   input  int           refill_latency,
+  input  int           completion_delay_max,
   input  logic         wr_valid,
   output logic         wr_ready,
   input  logic [36:0]  wr_addr,
@@ -34,7 +35,11 @@ module ntw_mc_model (
   typedef struct {
     longint due;
     logic [6:0] id;
+    logic [36:0] line;
     logic [575:0] content;
+    longint read_cycle;
+    bit fill;
+    longint fill_due;
   } pending_read_t;
 
   pending_read_t pending[$];
@@ -87,13 +92,29 @@ module ntw_mc_model (
       if (rd_valid && rd_ready) begin
         automatic pending_read_t request;
         request.id = rd_id;
+        request.line = rd_addr;
         request.content = memory().read(slice, rd_addr);
+        request.read_cycle = device_lines().cycle;
+        request.fill = rd_id != REFILL_ID && !rd_user[8];
         if (rd_id == REFILL_ID && refill_latency > 0)
           request.due = cycle + refill_latency;
         else
           request.due = cycle + random.range(read_latency_min, read_latency_max);
+
+        // A cacheable read completes only once the device cache holds its line
+        if (request.fill) begin
+          request.fill_due = request.due;
+          request.due = request.fill_due + random.range(0, completion_delay_max);
+        end
         pending.push_back(request);
       end
+
+      // Fills of the device cache
+      foreach (pending[index])
+        if (pending[index].fill && pending[index].fill_due <= cycle) begin
+          device_lines().install(slice, pending[index].line, pending[index].content, pending[index].read_cycle);
+          pending[index].fill = 1'b0;
+        end
 
       // Completions: two beats back to back, any order between reads
       if (second_beat_next) begin
@@ -104,7 +125,7 @@ module ntw_mc_model (
       end else begin
         automatic int ready[$];
         foreach (pending[index])
-          if (pending[index].due <= cycle)
+          if (pending[index].due <= cycle && !pending[index].fill)
             ready.push_back(index);
         if (ready.size() > 0 && !done_hold) begin
           automatic int pick = ready[random.below(ready.size())];

@@ -226,6 +226,106 @@ package ntw_ref_model;
     return memory_image;
   endfunction
 
+  // Lines held by the device cache
+  // The memory controller models install lines and the device cache model
+  // removes them, so the coherence checks sit here, where both calls meet.
+  // The testbench sets the cycle at the falling edge, so every call on a
+  // rising edge sees that edge's number.
+  class ntw_device_lines;
+    typedef struct {
+      logic [575:0] content;
+      longint read_cycle;
+      longint install_cycle;
+    } held_line_t;
+
+    held_line_t lines[logic [45:6]];
+    longint ack_cycle[logic [45:12]];
+    longint completed_cycle[logic [45:6]];
+    longint install_cycle[logic [45:6]];
+    longint remove_cycle[logic [45:6]];
+    int installs = 0;
+    int removals = 0;
+    longint cycle = 0;
+    string errors[$];
+
+    function void error(string message);
+      errors.push_back($sformatf("cycle %0d: %s", cycle, message));
+    endfunction
+
+    function bit stale(logic [45:6] address, logic [575:0] content);
+      return content != memory().read(slice_of(address), channel_line(address));
+    endfunction
+
+    function void install(logic [2:0] slice, logic [36:0] line, logic [575:0] content, longint read_cycle);
+      logic [45:6] address = line_address(slice, line);
+      logic [45:12] page = page_of(address);
+      if (ack_cycle.exists(page) && read_cycle <= ack_cycle[page])
+        error($sformatf("line %h installed from a read issued in cycle %0d, at or before the inv_ack of page %h in cycle %0d",
+                        address, read_cycle, page, ack_cycle[page]));
+      if (completed_cycle.exists(address) && stale(address, content))
+        error($sformatf("stale line %h installed after the completion of a host write to it in cycle %0d",
+                        address, completed_cycle[address]));
+      lines[address].content = content;
+      lines[address].read_cycle = read_cycle;
+      lines[address].install_cycle = cycle;
+      install_cycle[address] = cycle;
+      installs++;
+    endfunction
+
+    function int count_page(logic [45:12] page);
+      int count = 0;
+      foreach (lines[address])
+        if (page_of(address) == page)
+          count++;
+      return count;
+    endfunction
+
+    function void remove_page(logic [45:12] page);
+      logic [45:6] doomed[$];
+      foreach (lines[address])
+        if (page_of(address) == page)
+          doomed.push_back(address);
+      foreach (doomed[index]) begin
+        lines.delete(doomed[index]);
+        remove_cycle[doomed[index]] = cycle;
+        removals++;
+      end
+      ack_cycle[page] = cycle;
+    endfunction
+
+    // A host write to a line has been completed on cpl_
+    function void write_completed(logic [45:6] address);
+      completed_cycle[address] = cycle;
+      foreach (lines[held])
+        if (page_of(held) == page_of(address) && stale(held, lines[held].content))
+          error($sformatf("stale line %h of page %h held at the completion of a host write to line %h (installed in cycle %0d)",
+                          held, page_of(address), address, lines[held].install_cycle));
+    endfunction
+
+    function void forget_slice(logic [2:0] slice);
+      logic [45:6] doomed[$];
+      foreach (lines[address])
+        if (slice_of(address) == slice)
+          doomed.push_back(address);
+      foreach (doomed[index])
+        lines.delete(doomed[index]);
+    endfunction
+
+    function void clear();
+      lines.delete();
+      ack_cycle.delete();
+      completed_cycle.delete();
+    endfunction
+  endclass
+
+  ntw_device_lines device_lines_image;
+
+  function automatic ntw_device_lines device_lines();
+    if (device_lines_image == null)
+      device_lines_image = new();
+    return device_lines_image;
+  endfunction
+
   // Records
   typedef struct {
     int serial;
@@ -381,6 +481,10 @@ package ntw_ref_model;
       if (!enable) begin
         enabled[slice] = 1'b0;
       end else if (!enabled[slice] && empty) begin
+        // Software drops the device's lines of the slice before it moves the
+        // bias table, because the new table may show a cached page as host-biased.
+        if (bias_base[slice] != base)
+          device_lines().forget_slice(3'(slice));
         enabled[slice] = 1'b1;
         bias_base[slice] = base;
         forget_bias(slice);

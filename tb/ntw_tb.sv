@@ -325,6 +325,8 @@ module ntw_tb;
   bit inv_presented = 1'b0;
   longint refills_seen[logic [39:0]];
   longint read_issue_cycle[logic [7:0]];
+  longint completion_cycle[logic [15:0]];
+  longint read_done_cycle[logic [7:0]];
   bit read_issue_uncached[logic [7:0]];
 
   // BIAS_BASE_HI is written only when it differs from what we wrote last
@@ -339,10 +341,12 @@ module ntw_tb;
   int read_latency_min[SLICES];
   int read_latency_max[SLICES];
   int refill_latency[SLICES];
+  int completion_delay_max[SLICES];
   int inv_ready_percent = 100;
   logic inv_hold = 1'b0;
   int ack_delay_min = 8;
   int ack_delay_max = 12;
+  int line_delay_max = 2;
   int cpl_ready_percent = 100;
   logic cpl_hold = 1'b0;
   logic spurious_ack = 1'b0;
@@ -361,6 +365,7 @@ module ntw_tb;
       read_latency_min[slice] = 10;
       read_latency_max[slice] = 30;
       refill_latency[slice] = 0;
+      completion_delay_max[slice] = 4;
     end
   end
 
@@ -379,6 +384,7 @@ module ntw_tb;
       .read_latency_min    (read_latency_min[slice]),
       .read_latency_max    (read_latency_max[slice]),
       .refill_latency      (refill_latency[slice]),
+      .completion_delay_max(completion_delay_max[slice]),
       .wr_valid            (mc_wr_valid[slice]),
       .wr_ready            (mc_wr_ready[slice]),
       .wr_addr             (mc_wr_addr[slice]),
@@ -396,6 +402,9 @@ module ntw_tb;
     );
   end
 
+  always @(negedge clk_core)
+    device_lines().cycle = cycle;
+
   ntw_device_cache u_device_cache (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
@@ -404,6 +413,7 @@ module ntw_tb;
     .hold          (inv_hold),
     .ack_delay_min (ack_delay_min),
     .ack_delay_max (ack_delay_max),
+    .line_delay_max(line_delay_max),
     .extra_ack     (spurious_ack),
     .inv_valid     (inv_valid),
     .inv_ready     (inv_ready),
@@ -434,6 +444,7 @@ module ntw_tb;
   logic [15:0] next_tag = 16'h0100;
   logic [7:0] next_device_id = 8'h00;
   int write_serial = 0;
+  logic [15:0] last_tag;
   bit queued_tags[logic [15:0]];
   bit queued_ids[logic [7:0]];
 
@@ -571,6 +582,8 @@ module ntw_tb;
   function automatic void model_errors();
     if (model.errors.size() > 0)
       fail(model.errors[0]);
+    if (device_lines().errors.size() > 0)
+      fail(device_lines().errors[0]);
   endfunction
 
   // Transaction monitor
@@ -727,6 +740,8 @@ module ntw_tb;
             completion_beat[slice] = 1'b0;
             if (trace)
               $display("%0d slice %0d read done id %0d", cycle, slice, completion_id[slice]);
+            if (completion_id[slice] != REFILL_ID && model.slots.exists({3'(slice), completion_id[slice]}))
+              read_done_cycle[model.slots[{3'(slice), completion_id[slice]}]] = cycle;
             model.memory_read_done(slice, completion_id[slice]);
           end
         end
@@ -735,6 +750,9 @@ module ntw_tb;
       if (cpl_valid && cpl_ready) begin
         if (trace)
           $display("%0d completion %h", cycle, cpl_tag);
+        if (model.tag_lines.exists(cpl_tag))
+          device_lines().write_completed(model.tag_lines[cpl_tag]);
+        completion_cycle[cpl_tag] = cycle;
         model.completion(cpl_tag);
       end
 
@@ -922,6 +940,7 @@ module ntw_tb;
     write_item_t item;
     item.address = address;
     item.tag = new_tag();
+    last_tag = item.tag;
     item.data = random.line_data();
     item.data[31:0] = 32'(write_serial++);
     item.release_cycle = release_cycle;
@@ -1314,6 +1333,53 @@ module ntw_tb;
     wait_quiet();
     read_latency_min[2] = 10;
     read_latency_max[2] = 30;
+
+    // A cacheable read whose fill lags while a write to its line flips the
+    // page. The completion follows the fill, so the invalidate must wait for
+    // the line to be installed, and the ack then removes it.
+    read_latency_min[0] = 20;
+    read_latency_max[0] = 40;
+    completion_delay_max[0] = 8;
+    for (int page = 24; page < 28; page++) begin
+      logic [7:0] late_read;
+      logic [15:0] write_tag;
+      logic [45:12] late_page;
+      address = make_address(3'd0, DEVICE_BLOCK, 5'(page), 6'(page));
+      late_page = page_of(address);
+      late_read = send_read(address);
+      read_issue_cycle.delete(late_read);
+      read_done_cycle.delete(late_read);
+      start = cycle;
+      while (!read_issue_cycle.exists(late_read)) begin
+        @(posedge clk_core);
+        if (cycle - start > 100)
+          fail($sformatf("device read to line %h not issued", address));
+      end
+      send_write(address);
+      write_tag = last_tag;
+      completion_cycle.delete(write_tag);
+      wait_quiet();
+      if (!model.committed.exists(late_page) || !read_done_cycle.exists(late_read))
+        fail($sformatf("flip of page %h or its lagging read not seen", late_page));
+      if (model.committed[late_page].request_cycle >= read_done_cycle[late_read])
+        fail($sformatf("write to line %h taken after its read completed, so the flip did not meet the read", address));
+      if (read_issue_uncached[late_read] || !device_lines().install_cycle.exists(address)
+          || device_lines().install_cycle[address] <= read_issue_cycle[late_read])
+        fail($sformatf("device read to line %h was not issued cacheable or installed nothing", address));
+      if (device_lines().install_cycle[address] >= model.committed[late_page].presented_cycle)
+        fail($sformatf("invalidate of page %h offered before the fill of line %h", late_page, address));
+      if (!device_lines().remove_cycle.exists(address) || device_lines().remove_cycle[address] < device_lines().install_cycle[address])
+        fail($sformatf("line %h not removed by the invalidate of its page", address));
+      if (!completion_cycle.exists(write_tag) || completion_cycle[write_tag] <= model.committed[late_page].ack_cycle)
+        fail($sformatf("write to line %h completed before the inv_ack of its page", address));
+      $display("lagging fill of line %h: read issued %0d, installed %0d, completed %0d, write taken %0d, inv_valid %0d, inv_ack %0d, write completed %0d",
+               address, read_issue_cycle[late_read], device_lines().install_cycle[address], read_done_cycle[late_read],
+               model.committed[late_page].request_cycle, model.committed[late_page].presented_cycle,
+               model.committed[late_page].ack_cycle, completion_cycle[write_tag]);
+    end
+    read_latency_min[0] = 10;
+    read_latency_max[0] = 30;
+    completion_delay_max[0] = 4;
 
     // A read around the compare cycle, on slice 4 with the read port held
     for (int offset = -3; offset <= 3; offset++)
@@ -2166,7 +2232,9 @@ module ntw_tb;
         read_ready_percent[slice] = random.range(60, 100);
         read_latency_min[slice] = random.range(3, 10);
         read_latency_max[slice] = random.range(10, 50);
+        completion_delay_max[slice] = random.range(0, 12);
       end
+    line_delay_max = 4;
     traffic_pages = 8;
     traffic_lines = 4;
     inv_ready_percent = 70;
@@ -2217,6 +2285,7 @@ module ntw_tb;
     endcase
     finish_test();
     $display("cycles %0d, writes %0d, reads %0d", cycle, ingress_accepts, read_accepts);
+    $display("device cache: %0d lines installed, %0d removed by invalidates", device_lines().installs, device_lines().removals);
     $display("BENCH PASS");
     $finish;
   end
