@@ -982,6 +982,9 @@ The design is correct only if the chip around it keeps these rules.
    not taken, and a read open at that point is never answered.
 #. Software reserves the lines of every bias table, which neither the host
    nor the device may write.
+#. Before an apply that gives a slice a new bias base, software makes sure
+   that the device cache holds no line of that slice's pages, because the new
+   table may show them host-biased and no invalidate would follow.
 
 
 Slice ports
