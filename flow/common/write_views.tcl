@@ -22,6 +22,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/ntw_slice.lef
+    write_abstract_lef $out_dir/ntw_slice.lef
 }
 write_timing_model -library_name ntw_slice_$corner $out_dir/ntw_slice_$corner.lib
