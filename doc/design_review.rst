@@ -117,7 +117,9 @@ wrong figure.
      - medium
      - One fan-out register per column pair, the pass-through on M6 over a
        slice row, and the spine height taken from a track count.
-     - global route of the top
+     - global route of the top, still open: the first one (run T03) overflows
+       by 1,836 tracks, almost all in the west margin, where pins spread over
+       the whole edge turn toward the spine
    * - DR-11
      - The slices draw about 2 W/mm2, and most of the drop is in the top's M9
        and M8. By estimate the top drops about 1.7% with bumps 50 um apart,

@@ -80,3 +80,13 @@ A dash means the stage does not give the figure.
      - -
      - -
      - 4,464 cells of its own before repair
+   * - `T03 <t03_top_global_route.rst>`__
+     - d8ae7c1
+     - top
+     - clock tree and global route (no timing repair)
+     - -
+     - -
+     - -
+     - 1,836 tracks on 1,703 edges
+     - -
+     - -
