@@ -922,6 +922,13 @@ No port accepts a transfer while the logic behind it is in reset. A reset must
 be held for at least four cycles of its domain's clock, and a control reset
 for four ``clk_ctrl`` cycles outside a core reset.
 
+At power-up all three resets are asserted. ``clk_ctrl`` starts only when the
+core reset ends, so the control reset can take effect only then: it must stay
+asserted for at least 16 core cycles after ``rst_core_n`` is released. After
+every core reset the top sends no apply to the slices for 16 core cycles,
+whatever the control registers hold, because until then the control reset and
+registers may not yet be known.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 44 44
@@ -940,7 +947,8 @@ for four ``clk_ctrl`` cycles outside a core reset.
      - The skid buffers are empty, so ``ing_ready`` and ``drd_ready`` rise.
        Each slice clears both bias ways (256 cycles) and then returns its
        credits. The slices are disabled with base 0 and their counters are
-       0. Software must apply every slice's configuration again. Sensor codes
+       0. Software must apply every slice's configuration again, and an
+       apply written in the first 16 core cycles is not sent. Sensor codes
        that arrived while ``clk_ctrl`` was stopped may be missed.
    * - control
      - The registers take their reset values and the control port makes no
@@ -980,6 +988,8 @@ The design is correct only if the chip around it keeps these rules.
    the synchronized core reset stops ``clk_ctrl`` at the end of a cycle that
    can still show ``ctl_phase`` = 1, so a transfer presented in that cycle is
    not taken, and a read open at that point is never answered.
+#. At power-up ``rst_ctrl_n`` stays asserted for at least 16 core cycles after
+   ``rst_core_n`` is released (see "Reset of one domain").
 #. Software reserves the lines of every bias table, which neither the host
    nor the device may write.
 #. Before an apply that gives a slice a new bias base, software makes sure

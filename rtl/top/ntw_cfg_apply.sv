@@ -2,7 +2,9 @@
 // configuration bus. The request from the control clock is taken only on the
 // core edge between control edges, where it is stable, so each request is
 // seen once. A control reset drops the applies not yet sent, because the
-// values they would carry are about to reset.
+// values they would carry are about to reset. After the core reset the
+// applies wait 16 core cycles, because the control clock starts only then and
+// the control reset and registers are unknown until its first edges.
 module ntw_cfg_apply (
   input  logic                                     clk,
   input  logic                                     rst_n,
@@ -21,6 +23,8 @@ module ntw_cfg_apply (
   logic [SLICES-1:0] pending;
   logic [SLICES-1:0] pick;
   logic [2:0]        pick_index;
+  logic [4:0]        settle_count;
+  logic              settled;
 
   // Lowest pending slice first
   always_comb begin
@@ -35,8 +39,19 @@ module ntw_cfg_apply (
     end
   end
 
+  // Control settle time
   always_ff @(posedge clk) begin
-    if (!rst_n || !ctrl_rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!settle_count[4]) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
+  assign settled = settle_count[4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !settled || !ctrl_rst_n) begin
       pending <= '0;
       cfg_apply <= '0;
     end else begin
