@@ -30,10 +30,10 @@ check-lock:
 ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
-	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci_top_function
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_function
 
 # The slice through global placement, its own checks, and equivalence of the
 # placed netlist with the RTL
@@ -42,10 +42,10 @@ ci-flow: slice-place
 
 # Constraints and taps of every level before routing
 ci-early: slice-place
-	$(MAKE) -j 1 slice-views
-	$(MAKE) -j 1 top-synth
+	$(MAKE) -j 1 slice-views SLICE_VIEW_DIR=$(SLICE_RESULTS) SLICE_VIEW_DATABASE=$(SLICE_RESULTS)/3_3_place_gp.odb SLICE_VIEW_SPEF=
+	$(MAKE) -j 1 top-synth TOP_SLICE_VIEWS=$(SLICE_RESULTS)
 	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.def --out build/signoff/ci_slice_early
-	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) --out build/signoff/ci_top_early
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) --early $(TOP_NETLIST) -D slice_views=$(SLICE_RESULTS) --out build/signoff/ci_top_early
 
 clean:
 	rm -rf build/*

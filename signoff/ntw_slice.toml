@@ -3,8 +3,8 @@ design = "designs/ntw_slice.json"
 
 [files]
 synth = "build/ntw_slice/results/asap7/ntw_slice/base/1_2_yosys.v"
-def = "build/ntw_slice/results/asap7/ntw_slice/base/6_final.def"
-gds = "build/ntw_slice/results/asap7/ntw_slice/base/6_final.gds"
+def = "build/ntw_slice/results/asap7/ntw_slice/eco/6_final.def"
+gds = "build/ntw_slice/results/asap7/ntw_slice/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,10 +1,14 @@
 include = ["signoff/ntw_top.limits.toml", "signoff/ntw_top.power.toml"]
 design = "designs/ntw_top.json"
 
+# Views of the routed slice; CI gives the placed slice's views (-D slice_views=...).
+[vars]
+slice_views = "build/ntw_slice/results/asap7/ntw_slice/eco"
+
 [files]
 synth = "build/ntw_top/synth/ntw_top.v"
-def = "build/ntw_top/results/asap7/ntw_top/base/6_final.def"
-gds = "build/ntw_top/results/asap7/ntw_top/base/6_final.gds"
+def = "build/ntw_top/results/asap7/ntw_top/eco/6_final.def"
+gds = "build/ntw_top/results/asap7/ntw_top/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -18,9 +22,9 @@ sdc = ["constraints/ntw_top_shift.sdc"]
 # Hardened slice
 [[macro]]
 name = "ntw_slice"
-lef = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice.lef"
-gds = "build/ntw_slice/results/asap7/ntw_slice/base/6_final.gds"
-lib = { slow = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_slow.lib", typical = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_typical.lib", fast = "build/ntw_slice/results/asap7/ntw_slice/base/ntw_slice_fast.lib" }
+lef = "$slice_views/ntw_slice.lef"
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/ntw_slice_slow.lib", typical = "$slice_views/ntw_slice_typical.lib", fast = "$slice_views/ntw_slice_fast.lib" }
 
 # SRAMs inside the slices
 [[macro]]

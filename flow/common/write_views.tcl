@@ -17,9 +17,17 @@ foreach lib $libs {
 
 # The SDC has no set_driving_cell, since a driver in the view would count the
 # port's driving cell into every arc.
-read_sdc $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A routed partition is timed on its built tree and extracted parasitics.
+if {$::env(VIEW_SPEF) ne ""} {
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_sdc $::env(VIEW_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 if {$corner eq "slow"} {
     write_abstract_lef $out_dir/ntw_slice.lef

@@ -36,17 +36,17 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 
 # Synthesis
 # The netlist comes from the project's own synthesis step into RESULTS_DIR.
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_slice.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_slice_layout.sdc
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ntw_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 
 # Floorplan
-# Outline set from the first placed slice (59.5% in the first estimate of
-# 129.6 x 102.6 um), on the site grid of 0.054 by 0.27 um. It leaves about 12%
-# of cell growth to routing before the planned 52%.
-export DIE_AREA  = 0 0 145.8 115.02
-export CORE_AREA = 0 0 145.8 115.02
+# Outline on the site grid of 0.054 by 0.27 um. The first placed slice set it
+# to 145.8 x 115.02 um (59.5% in the first estimate of 129.6 x 102.6 um), and
+# the first routed slice filled 52.7% of that, so it is 3.24 um wider now.
+export DIE_AREA  = 0 0 149.04 115.02
+export CORE_AREA = 0 0 149.04 115.02
 export SLICE_ASPECT_LIMIT = 1.3
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/ntw_slice/pins.tcl
@@ -70,3 +70,24 @@ export SCAN_CHAIN_COUNT = 8
 # Hooks
 export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# Repair margins
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# Clock tree
+# Port delays follow the built tree, so repair waits for post_cts.tcl, which
+# reads the constraints again with the tree in place.
+export FLOW_SDC               = $(PROJECT_ROOT)/constraints/ntw_slice_layout.sdc
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Sign-off wants registers on port paths within 5% of the period of their mean arrival.
+export CTS_ARGS               = -repair_clock_nets -max_skew 35 -clone_clock_gates
+
+# Routing and GDS
+# The SRAM views have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/pre_final.tcl

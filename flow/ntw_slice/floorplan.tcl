@@ -107,10 +107,12 @@ foreach name [concat $bias_ways $line_banks] {
 # Channel blockages
 # The placer would fill the pin channels with unrelated logic, so they are held to
 # half density, which leaves room for the pin escapes and the SRAM hold buffers.
+# They are soft, so that legalisation accepts the row-end cells under them.
 foreach channel [concat [list $bias_channel] $line_channels] {
     lassign $channel x0 y0 x1 y1
     set blockage [odb::dbBlockage_create $block \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     $blockage setMaxDensity 50
+    $blockage setSoft
 }

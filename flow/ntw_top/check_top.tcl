@@ -63,7 +63,7 @@ proc grow {box amount} {
 # Plan
 set plan_die {648.0 311.04}
 set plan_slice_x0 16.2
-set plan_slice_step 156.6
+set plan_slice_step 155.52
 set plan_south_y 5.4
 set plan_north_y 190.62
 set plan_sensor_centre {401.8 155.52}

@@ -8,8 +8,9 @@ export TOP_FLOW_DIR = $(PROJECT_ROOT)/flow/ntw_top
 export WORK_HOME ?= $(PROJECT_ROOT)/build/ntw_top
 
 # Slice views
-# The slice's own build writes its abstract, one Liberty view a corner and its GDS.
-export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ntw_slice/results/asap7/ntw_slice/base
+# The slice's own build writes its abstract, one Liberty view a corner and its
+# GDS, from the routed slice after its ECO.
+export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ntw_slice/results/asap7/ntw_slice/eco
 
 # Sensor views
 export SENSOR_VIEWS = $(PROJECT_ROOT)/views
@@ -17,8 +18,9 @@ export SENSOR_VIEWS = $(PROJECT_ROOT)/views
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/ntw_slice.lef $(SENSOR_VIEWS)/thermal_sensor.lef
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/ntw_slice_slow.lib $(SENSOR_VIEWS)/thermal_sensor_ss.lib
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/6_final.gds
-# The sensor is a black box with no layout of its own.
-export GDS_ALLOW_EMPTY = thermal_sensor
+# The sensor is a black box with no layout of its own, and the SRAMs inside the
+# slices have none either.
+export GDS_ALLOW_EMPTY = thermal_sensor|fake.*
 
 # Libraries
 # Flops and clock buffers take the first flavour. Synthesis reads the first two,
@@ -37,7 +39,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/ntw_slice_fast.lib $
 
 # Synthesis
 # The netlist comes from the project's own synthesis step.
-export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_top.sdc
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_top_layout.sdc
 export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/ntw_top.v
 
 # Floorplan
@@ -71,3 +73,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Repair margins
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+# The tree balances the slices' clock pins against the insertion delay that
+# their timing views give. Port delays follow the built tree, so repair waits
+# for post_cts.tcl, which reads the constraints again with the tree in place.
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/ntw_top_layout.sdc
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -repair_clock_nets -max_skew 35
+
+# Final report
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/pre_final.tcl
+export SKIP_REPORT_METRICS = 1

@@ -9,7 +9,7 @@ set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 # Plan
 set west_margin 16.2
 set south_margin 5.4
-set channel 10.8
+set channel 6.48
 set spine_height 70.2
 set columns 4
 # Sensor centre at 62% of the die width, on a 0.1 um grid, and halfway up the die

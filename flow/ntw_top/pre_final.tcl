@@ -1,0 +1,5 @@
+# Final report set-up of the top
+
+# M8 and M9 resistance, as in the extraction rules, for the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
