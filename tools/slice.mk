@@ -18,6 +18,7 @@ export NUM_CORES
 SLICE_CONFIG  = $(PROJECT_ROOT)/flow/ntw_slice/config.mk
 SLICE_WORK   ?= $(PROJECT_ROOT)/build/ntw_slice
 SLICE_SDC    ?= $(PROJECT_ROOT)/constraints/ntw_slice.sdc
+SLICE_LAYOUT_SDC ?= $(PROJECT_ROOT)/constraints/ntw_slice_layout.sdc
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/ntw_slice/base
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/ntw_slice/base
 SLICE_LOGS    = $(SLICE_WORK)/logs/asap7/ntw_slice/base
@@ -47,21 +48,22 @@ SLICE_MACRO_LEF = $(ASAP7_DIR)/lef/fakeram_256x64.lef \
 
 # Flow: laypnr runs every stage; the -o options keep make from redoing synthesis.
 SLICE_FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SLICE_CONFIG) \
-    WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_SDC) \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+    WORK_HOME=$(SLICE_WORK) SDC_FILE=$(SLICE_LAYOUT_SDC) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) PNR_AIM=1 \
     -o $(SLICE_NETLIST) -o $(SLICE_NETLIST_SDC)
 
 SLICE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
                3_1_place_gp_skip_io 3_3_place_gp
 
-.PHONY: slice-synth slice-floorplan slice-place slice-def slice-check slice-check-broken slice-picture slice-clean
+.PHONY: slice-route slice-eco slice-synth slice-floorplan slice-place slice-def slice-check slice-check-broken slice-picture slice-clean
 
 slice-synth: $(SLICE_NETLIST) $(SLICE_NETLIST_SDC)
 
 # Stamps change only with the content of their inputs, so stages redo on content, not dates.
 SLICE_STAMPS = $(SLICE_WORK)/stamps
-SLICE_FLOW_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(sort $(wildcard $(PROJECT_ROOT)/flow/ntw_slice/*.tcl)) \
-                    $(sort $(wildcard $(PROJECT_ROOT)/flow/common/*.tcl))
+SLICE_FLOW_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_LAYOUT_SDC) $(sort $(wildcard $(PROJECT_ROOT)/flow/ntw_slice/*.tcl)) \
+                    $(addprefix $(PROJECT_ROOT)/flow/common/, \
+                        scan_swap.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl pre_final.tcl)
 
 $(SLICE_STAMPS)/synth.sha: FORCE
 	$(PROJECT_ROOT)/scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
@@ -92,8 +94,8 @@ $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sha
 	    || { tail -40 $(SLICE_LOGS)/1_2_synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(SLICE_LOGS)/1_2_synth.log || true
 
-$(SLICE_NETLIST_SDC): $(SLICE_NETLIST)
-	cp $(SLICE_SDC) $@
+$(SLICE_NETLIST_SDC): $(SLICE_NETLIST) $(SLICE_STAMPS)/flow.sha
+	cp $(SLICE_LAYOUT_SDC) $@
 
 slice-floorplan: slice-synth
 	$(SLICE_FLOW) $(SLICE_RESULTS)/2_floorplan.odb
@@ -102,6 +104,21 @@ slice-place: slice-synth $(SLICE_STAMPS)/flow.sha
 	if [ $(SLICE_STAMPS)/flow.sha -nt $(SLICE_RESULTS)/2_1_floorplan.odb ]; then rm -f $(SLICE_RESULTS)/[2-6]_*; fi
 	$(SLICE_FLOW) $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) -j 1 -f $(PROJECT_ROOT)/tools/slice.mk slice-def slice-check
+
+# Clock tree, routing, fill and the final database, GDS, netlist and SPEF
+slice-route: slice-place
+	$(SLICE_FLOW) finish
+	$(MAKE) -j 1 -f $(PROJECT_ROOT)/tools/slice.mk slice-def SLICE_STAGES="4_1_cts 5_1_grt 5_2_route"
+
+# Timing ECO on the routed slice, as a flow variant of its own
+SLICE_ECO_RESULTS = $(SLICE_WORK)/results/asap7/ntw_slice/eco
+slice-eco: slice-route
+	mkdir -p $(SLICE_ECO_RESULTS)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_0_routed.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_0_routed.sdc
+	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains
+	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # A DEF beside each saved database, since other tools cannot read laypnr's .odb
 slice-def:
@@ -144,13 +161,17 @@ slice-picture:
 slice-clean:
 	rm -rf $(SLICE_WORK)
 
-# Abstract and timing views of the placed slice for the top, one corner a session
-SLICE_VIEW_STAGE ?= 3_3_place_gp
+# Abstract and timing views of the slice for the top, one corner a session.
+# They come from the routed slice after its ECO, with its parasitics; CI writes
+# them from the placed slice (SLICE_VIEW_DATABASE, SLICE_VIEW_DIR, no SPEF).
+SLICE_VIEW_DIR ?= $(SLICE_ECO_RESULTS)
+SLICE_VIEW_DATABASE ?= $(SLICE_ECO_RESULTS)/6_final.odb
+SLICE_VIEW_SPEF ?= $(SLICE_ECO_RESULTS)/6_final.spef
 slice-views:
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_RESULTS)/views.sdc
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE_VIEW_DIR)/views.sdc
 	for corner in slow typical fast; do \
 	    $(SLICE_FLOW) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
-	        RUN_LOG_NAME_STEM=3_9_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_RESULTS) \
-	        VIEW_DATABASE=$(SLICE_RESULTS)/$(SLICE_VIEW_STAGE).odb VIEW_SDC=$(SLICE_RESULTS)/views.sdc \
-	        || exit 1; \
+	        RUN_LOG_NAME_STEM=6_9_views_$$corner VIEW_CORNER=$$corner VIEW_DIR=$(SLICE_VIEW_DIR) \
+	        VIEW_DATABASE=$(SLICE_VIEW_DATABASE) VIEW_SDC=$(SLICE_VIEW_DIR)/views.sdc \
+	        VIEW_SPEF=$(SLICE_VIEW_SPEF) || exit 1; \
 	done

@@ -5,6 +5,7 @@ TOP_CONFIG := $(TOP_ROOT)/flow/ntw_top/config.mk
 TOP_WORK ?= $(TOP_ROOT)/build/ntw_top
 TOP_THREADS ?= 4
 TOP_SDC ?= $(TOP_ROOT)/constraints/ntw_top.sdc
+TOP_LAYOUT_SDC ?= $(TOP_ROOT)/constraints/ntw_top_layout.sdc
 TOP_NETLIST := $(TOP_WORK)/synth/ntw_top.v
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -31,14 +32,14 @@ TOP_SLICE_VIEWS ?=
 
 TOP_FLOW = $(MAKE) -j 1 --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) \
-	SDC_FILE=$(TOP_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+	OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=$(TOP_THREADS) PNR_AIM=1 \
+	SDC_FILE=$(TOP_LAYOUT_SDC) SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
 	$(if $(TOP_SLICE_VIEWS),SLICE_VIEWS=$(TOP_SLICE_VIEWS))
 TOP_RESULTS := $(TOP_WORK)/results/asap7/ntw_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ntw_top/base
 top_flow_var = $(shell mkdir -p $(TOP_WORK) && $(TOP_FLOW) -s print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: top-synth top-floorplan top-place top-grt top-defs top-image top-check top-bumps
+.PHONY: top-synth top-floorplan top-place top-grt top-route top-eco top-defs top-image top-check top-bumps
 
 # Synthesis
 top-synth:
@@ -68,7 +69,7 @@ top-floorplan:
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	rm -f $(TOP_RESULTS)/[1-6]_*
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_LAYOUT_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth do-floorplan
 	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-defs
 
@@ -85,6 +86,22 @@ top-place:
 top-grt:
 	$(TOP_FLOW) SKIP_CTS_REPAIR_TIMING=1 SKIP_INCREMENTAL_REPAIR=1 do-cts do-5_1_grt
 	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-defs
+
+# Clock tree, global and detailed routing, fill, final database and merged GDS
+top-route:
+	$(TOP_FLOW) do-cts do-5_1_grt
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) do-finish do-gds
+
+# Timing ECO on the routed top, as a flow variant of its own (tools/eco.tcl)
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ntw_top/eco
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
+	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-defs:
 	$(TOP_FLOW) all_defs
