@@ -5,8 +5,9 @@ source $::env(PROJECT_ROOT)/constraints/ntw_top.sdc
 # Scan enable
 # Left free during layout, so that repair buffers its net, which case analysis
 # would hide, and pads hold on the shift paths as well. Sign-off holds it
-# constant in both modes, so its own hold is not padded: that took 4,100 hold
-# buffers on the scan enable pins of the slice.
+# constant in both modes, so its own paths are not timed: at the top they
+# reach every clock domain from a core-clock input delay, and repair took
+# the path to the sensor interface for a core-clock path 1 ns short.
 unset_case_analysis [get_ports scan_en]
-set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+set_input_delay {*}$core 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

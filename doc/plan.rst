@@ -349,9 +349,12 @@ A device read takes the same number of stages from the east pin to the slice
 input register (cycle 3), and its lookup result comes at cycle 4 at the
 earliest. It loses the lookup slot to an ingress write of the same cycle.
 
-The pass-through bus is registered in the west margin, at the centre of the
-spine and in the east margin. A word present at ``pt_in_data`` in cycle n is
-at ``pt_out_data`` in cycle n + 3.
+The pass-through bus is registered in the west margin, in the south margin at
+the middle of the die and in the east margin, and runs along the south edge of
+the die, over the south row on M6 with its repeaters in the south margin. A
+word present at ``pt_in_data`` in cycle n is at ``pt_out_data`` in cycle n + 3.
+With the centre stage in the spine, the bus and its repeaters had to pass the
+sensor in the spine, where global routing overflowed (run T04).
 
 The credit loop for ingress runs from the top's credit counter through the
 fan-out register, the slice input register and the merge match back to the
@@ -635,6 +638,27 @@ of merge-buffer and tracker entries, are clock-gated through
 ``ntw_clock_gate``. Its ``test_enable`` is driven by ``scan_en``, so every gate
 is open while shifting.
 
+Clock trees
+-----------
+
+Every level builds its trees after placement, with clock wires estimated on
+M5 and a skew bound of 35 ps. Port delays count from the mean clock arrival at
+the registers, so the constraints are read again once a tree stands, and only
+then is timing repaired.
+
+In the slice, ``clk_core`` reaches 8,334 flops and the clock gates, which the
+tree builder may copy where the copy can be proved. The SRAMs' clock pins are
+taken off the net before the tree is built, and each SRAM then gets a leaf
+buffer of its own beside its pins, fed from the parent of the leaf nearest to
+it. Left on the net, the macros were put on a tree of their own that clocked
+them well ahead of the flops, and hold repair needed twice the buffers.
+
+At the top, the tree balances the slices' ``clk_core`` pins against the
+insertion delay that the slice's timing view gives, so that a slice's flops
+are clocked with the top's own. ``clk_ctrl`` behind its divider and test mux,
+and ``clk_sens`` behind its mux, have trees of their own. Skew and insertion
+at each level are measured by the project's clock report (see the run
+records).
 
 Resets
 ======
@@ -678,9 +702,9 @@ in the spine and in the four margins.
    * - Item
      - Size
    * - slice outline
-     - 145.8 x 115.02 um (2,700 sites by 426 rows), aspect 1.27
+     - 149.04 x 115.02 um (2,760 sites by 426 rows), aspect 1.30
    * - channel between slices
-     - 10.8 um (limit 12)
+     - 6.48 um (limit 12)
    * - spine
      - 70.2 um (260 rows), full die width
    * - west and east margins
@@ -692,7 +716,7 @@ in the spine and in the four margins.
    * - sensor
      - 30 x 30 um, centre at x = 401.8 um (62% of the width), y = 155.52 um
 
-The die width is 2 x 16.2 + 4 x 145.8 + 3 x 10.8 = 648.0 um, and its height
+The die width is 2 x 16.2 + 4 x 149.04 + 3 x 6.48 = 648.0 um, and its height
 is 2 x 5.4 + 2 x 115.02 + 70.2 = 311.04 um. Every figure is a whole number of
 rows (0.27 um) and sites (0.054 um).
 
@@ -738,9 +762,15 @@ estimate counted 5,600, and the placed cells took 5,571 um2. With 2,341 um2 of
 SRAM, 52% then needs 15,200 um2 before routing growth, and with about 12% of
 growth still to come we took 145.8 x 115.02 um (16,770 um2). The slice placed
 at 47.1% in it (run S03), which leaves the growth to routing inside 52%. The
-outline is set again from the first routed slice so that it is at 52%. The
+outline is set again from the first routed slice so that it is at 52%.
+
+The first routed slice (run S05) filled 52.7% of 145.8 x 115.02 um. Hold
+repair on the scan chains and the memory inputs, and the clock tree, had grown
+the cells by more than the 12% allowed for. The slice is therefore 3.24 um
+(60 sites) wider, 149.04 x 115.02 um (17,143 um2), and the channels between
+slices give up the width. Routed in it, the slice fills 50.9% (run S06). The
 longer side lies along the spine, because the inner edge carries the most
-pins, and the aspect of 1.27 stays within 1.3.
+pins, and the aspect of 1.296 stays within 1.3.
 
 Inside the slice, the two bias-cache SRAMs stand near the inner edge, beside
 the ingress registers and the address path. The four write-buffer register
@@ -826,9 +856,8 @@ The busiest point is over the west end of column 1, just east of the columns
 0-1 fan-out register, where the ingress bus to columns 2-3 and the fan-out to
 column 1 run side by side. Over column 0 the count is lower, because the
 fan-out to column 0 thins out towards the west as it reaches its pins. The
-pass-through bus does not count here, because it runs on M6 over the south
-slice row for its whole length, with only its centre register stage in the
-spine.
+pass-through bus does not count here, because it runs along the south edge of
+the die for its whole length.
 
 .. list-table:: Horizontal wires at the west end of column 1 (first estimate)
    :header-rows: 1
@@ -871,27 +900,27 @@ column 2, which is about 1,200 usable M6 tracks high.
 Margins
 -------
 
-The west and east margins (16.2 um, 300 sites) hold the port registers. The
-west margin takes about 2,700 flops (the ingress skid buffer, the first
-pass-through stage, the completion port and the registers with their status
-copies), about 1,000 um2 of scan flops and some 1,500 um2 with their muxes. On
-the west edge (1,272 pins on M4 and M6) the pass-through pins face the south
-row that the bus runs over, the ingress, clock, reset and test pins lie within
-the spine's height, and the completion and control pins lie above it. To keep
-the port logic at about 60% density within a 150 um stretch of the edge around
-the spine, the margin must be 16.2 um wide. The east margin, with 647 pins and
-about 700 flops, gets the same width and is lightly used. Its pass-through pins
-lie below the spine and its device-cache pins within it.
+The west and east margins are 16.2 um (300 sites) wide. On the west edge
+(1,272 pins on M4 and M6) the pass-through pins face the south row, and the
+ingress, completion, control, clock, reset and test pins lie within the
+spine's height, on alternate M4 and M6 tracks. The east edge has 647 pins, its
+pass-through pins beside the south row and its device-cache pins within the
+spine. Only the pass-through's outer register stages are held to the margins,
+beside the south row. The other port registers are placed freely, because
+their ports leave them 60% of the cycle: held to the margin they piled up
+against its inner edge, and global routing overflowed there (run T04).
 
 The north and south margins (5.4 um, 20 rows) carry the memory-port wires
 straight from the die edge to the slices' outer edges, with one buffer per port
 pin. A margin holds 4 x 683 memory pins and 64 scan pins, each memory pin on M5
 where the slice pin it faces is on M5 and on M7 otherwise. The 2,732 buffers
 take about 200 um2 of the 3,150 um2 of a margin. The scan wires of each slice
-run over it on M7 from the die edge to its inner edge.
+run over it on M7 from the die edge to its inner edge. The south margin also
+holds the pass-through's centre stage, at the middle of the die, and the
+repeaters of the pass-through bus.
 
 The slices' side edges carry no pins, so the channels between them need room
-only for the top's vertical wiring and its power straps. At 10.8 um (200
+only for the top's vertical wiring and its power straps. At 6.48 um (120
 sites) they stay within the 12 um limit.
 
 Sensor placement
@@ -900,8 +929,9 @@ Sensor placement
 The sensor (``u_sensor``) stands in the spine at the chip's hot spot, with its
 centre at 62% of the die width from the west (x = 401.8 um, over column 2) and
 in the middle of the spine's height (y = 155.52 um). No cell is placed within 10
-um of it, so the keep-out runs from x = 336.6 to 386.6 um and from y = 118.1 to
-168.1 um. That leaves bands of about 10 um above and below for the top's cells.
+um of it, so the keep-out runs from x = 376.8 to 426.8 um and from y = 130.52
+to 180.52 um. That leaves bands of about 10 um above and below for the top's
+cells.
 Signal routing is blocked over the sensor on M1 to M7, and only M8 and M9 cross
 it. Its interface flops stand just outside the keep-out, beside its signal
 pins.

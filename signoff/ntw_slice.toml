@@ -31,11 +31,11 @@ from = ["rst_core_n"]
 modes = ["func"]
 reason = "asynchronous core reset from outside, taken by the slice's own reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n"]
-modes = ["shift"]
-reason = "while the chains shift, the reset synchronizer's flops take their scan inputs, and the raw reset reaches no flop"
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice port list carries test_mode with the other test pins, but the slice needs it nowhere: its resets are synchronous and its clock gates open on scan_en"
 
 # Scan
 [[inserted]]

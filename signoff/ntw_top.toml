@@ -55,12 +55,6 @@ from = ["rst_core_n", "rst_ctrl_n", "rst_sens_n"]
 modes = ["func"]
 reason = "asynchronous resets from outside, each taken by reset synchronizers in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ctrl_n", "rst_sens_n"]
-modes = ["shift"]
-reason = "while the chains shift, the reset synchronizers' flops take their scan inputs, and the raw resets reach no flop"
-
 # Sensor interface
 [[crossing]]
 scheme = "synchroniser"

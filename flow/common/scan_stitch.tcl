@@ -229,11 +229,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $total / $chain_count}]
     set last [expr {($chain + 1) * $total / $chain_count - 1}]
     set stripe [lmap entry [lrange $by_edge $first $last] {lindex $entry 0}]
-    set half [expr {[llength $stripe] / 2}]
+
+    # The tenth of the stripe nearest the pin edge is shared between the chain's
+    # two ends, so that both ends lie near the pins even where the two halves
+    # of the stripe reach the edge unequally. On the top, the pass-through
+    # stripe's far half held no flop of the west margin, and its chain ended
+    # 630 um from its scan output.
+    set by_away [lsort -integer -increasing -index 1 \
+        [lmap flop $stripe {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
+    set near_count [expr {[llength $by_away] / 10}]
+    set near [lsort -integer -increasing -index 1 \
+        [lmap entry [lrange $by_away 0 [expr {$near_count - 1}]] {list [lindex $entry 0] [lindex [centre [lindex $entry 0]] $along]}]]
+    set near_half [expr {[llength $near] / 2}]
+    set start_flops [lmap entry [lrange $near 0 [expr {$near_half - 1}]] {lindex $entry 0}]
+    set end_flops [lmap entry [lrange $near $near_half end] {lindex $entry 0}]
+    set rest [lmap entry [lrange $by_away $near_count end] {lindex $entry 0}]
+    set rest [lmap entry [lsort -integer -increasing -index 1 \
+        [lmap flop $rest {list $flop [lindex [centre $flop] $along]}]] {lindex $entry 0}]
+
+    set half [expr {[llength $rest] / 2}]
     set outward [lsort -integer -increasing -index 1 \
-        [lmap flop [lrange $stripe 0 [expr {$half - 1}]] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
+        [lmap flop [concat $start_flops [lrange $rest 0 [expr {$half - 1}]]] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
     set inward [lsort -integer -decreasing -index 1 \
-        [lmap flop [lrange $stripe $half end] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
+        [lmap flop [concat [lrange $rest $half end] $end_flops] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
     set order [lmap entry [concat $outward $inward] {lindex $entry 0}]
 
     set stripe_end [lindex [lindex $by_edge $last] 1]

@@ -127,21 +127,15 @@ foreach inst $slices {
     set slice_column($index) [list $bx0 $bx1]
 }
 
-# Spans of the two slice rows, channels included
+# Slice outlines, which hold no row and no top cell; the channels between them do
 set row_spans {}
 foreach side {south north} {
     if {![dict exists $slice_rows $side]} {
         continue
     }
-    set xs {}
-    set ys {}
     foreach box [dict get $slice_rows $side] {
-        lassign $box bx0 by0 bx1 by1
-        lappend xs $bx0 $bx1
-        lappend ys $by0 $by1
+        lappend row_spans $box
     }
-    lappend row_spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
 # Sensor position
@@ -382,7 +376,7 @@ if {[llength $missed]} {
     pass bumps "all $bump_count bumps on M9 straps of their own net"
 }
 
-# Rows only in the spine and margins
+# Rows only in the spine, margins and channels
 set bad_rows 0
 foreach row [$block getRows] {
     set box [box_um [$row getBBox]]
@@ -394,12 +388,12 @@ foreach row [$block getRows] {
     }
 }
 if {$bad_rows} {
-    fail rows "$bad_rows rows reach into a slice row or the sensor keep-out"
+    fail rows "$bad_rows rows reach into a slice or the sensor keep-out"
 } else {
-    pass rows "[llength [$block getRows]] rows, all in the spine and margins"
+    pass rows "[llength [$block getRows]] rows, all in the spine, margins and channels"
 }
 
-# Cells only in the spine and margins
+# Cells only in the spine, margins and channels
 set misplaced {}
 foreach inst $cells {
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -414,9 +408,9 @@ foreach inst $cells {
     }
 }
 if {[llength $misplaced]} {
-    fail cells "[llength $misplaced] cells over a slice row, such as [lindex $misplaced 0]"
+    fail cells "[llength $misplaced] cells over a slice, such as [lindex $misplaced 0]"
 } else {
-    pass cells "[llength $cells] cells, none over a slice row"
+    pass cells "[llength $cells] cells, none over a slice"
 }
 
 # Pin sides and layers

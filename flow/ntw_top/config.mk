@@ -47,7 +47,8 @@ export DIE_AREA = 0 0 648.0 311.04
 export CORE_AREA = 0 0 648.0 311.04
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
-export MACRO_ROWS_HALO_X = 2.16
+# The slices' side edges carry no pins, so the rows in the channels come close.
+export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/port_regions.tcl
@@ -87,7 +88,16 @@ export FLOW_SDC = $(PROJECT_ROOT)/constraints/ntw_top_layout.sdc
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -repair_clock_nets -max_skew 35
+# Leaves stay small and compact: with clusters of up to 64 flops the pass-through
+# stages in the margins saw 60 ps of leaf wire and 130 ps of spread.
+export CTS_ARGS = -repair_clock_nets -max_skew 35 -sink_clustering_size 24 -sink_clustering_max_diameter 20
+
+# Global routing
+# Repair after global routing is left out. The tree step has closed setup and
+# hold on placement estimates, and the ECO stage repairs on extracted wires.
+# Run at the top, it took 5,149 nets for long wires, added 33,984 buffers and
+# left 424,612 tracks of overflow.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -113,19 +113,14 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Rows
-# Rows stay in the spine and in the four margins. Each slice row, channels included,
-# and the sensor keep-out are taken out.
+# Rows stay in the spine, the four margins and the channels between slices, so
+# that the pass-through bus, which runs over the south row, finds rows for its
+# centre stage and repeaters in the channels. Each slice and the sensor
+# keep-out are taken out.
 set blocked [list $keepout]
-foreach row_of_slices [list [lrange $slices 0 [expr {$columns - 1}]] [lrange $slices $columns end]] {
-    set xs {}
-    set ys {}
-    foreach entry $row_of_slices {
-        set box [[lindex $entry 1] getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    lappend blocked [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+foreach entry $slices {
+    set box [[lindex $entry 1] getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Pieces shorter than 20 sites are dropped.

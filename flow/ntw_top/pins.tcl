@@ -134,14 +134,18 @@ foreach box $slice_boxes {
 }
 set edge_margin 0.5
 
-# West edge
-spread [ports_matching {pt_in_*}] west {M4 M6} $edge_margin $spine_low
-spread [ports_matching {clk_* rst_* test_mode scan_en scan_in* scan_out* ing_*}] west {M4 M6} $spine_low $spine_high
-spread [ports_matching {cpl_* ctl_*}] west {M4 M6} $spine_high [expr {$die_height - $edge_margin}]
-
-# East edge
-spread [ports_matching {pt_out_*}] east {M4 M6} $edge_margin $spine_low
-spread [ports_matching {drd_* inv_*}] east {M4 M6} $spine_low $spine_high
+# West and east edges
+# The pass-through bus runs along the south edge of the die, so its pins face
+# the south row, beside its outer register stages. Every other west and east port lies within the spine's height, on
+# alternate M4 and M6 tracks: spread over the whole edge, these ports funnelled
+# into the spine through the 16.2 um margin beside the slices, and global
+# routing overflowed there on 914 of 981 congested gcells.
+spread [ports_matching {pt_in_*}] west {M4 M6} $edge_margin [expr {$spine_low - $edge_margin}]
+set west_ports [concat [ports_matching {clk_* rst_* test_mode scan_en scan_in* scan_out* ing_*}] \
+    [ports_matching {cpl_* ctl_*}]]
+spread $west_ports west {M4 M6} [expr {$spine_low + $edge_margin}] [expr {$spine_high - $edge_margin}]
+spread [ports_matching {pt_out_*}] east {M4 M6} $edge_margin [expr {$spine_low - $edge_margin}]
+spread [ports_matching {drd_* inv_*}] east {M4 M6} [expr {$spine_low + $edge_margin}] [expr {$spine_high - $edge_margin}]
 
 # Memory controller and slice scan ports
 # Each port goes over the slice pin that it drives or is driven by, so that the

@@ -11,7 +11,6 @@ set west_margin 16.2
 set east_margin 16.2
 set south_margin 5.4
 set spine_height 70.2
-set centre_half_width 25.0
 
 set slice_height 0.0
 foreach inst [$block getInsts] {
@@ -23,11 +22,21 @@ foreach inst [$block getInsts] {
 set spine_y0 [expr {$south_margin + $slice_height}]
 set spine_y1 [expr {$spine_y0 + $spine_height}]
 
-# The port registers stay in the west and east margins and the pass-through's
-# centre stage in the middle of the spine. Without them the placer pulled the
-# east pass-through stage 168 um into the spine, and its path to the east pins
-# missed by 199 ps. The regions are made here, after the scan flops have
-# replaced the plain ones, because a replaced flop leaves its group.
+# The pass-through bus runs over the south row. Its outer stages stay in the
+# west and east margins beside that row, and its centre stage in the channel
+# between slices 1 and 2, so that the repeaters between them find rows in the
+# channels. With the centre stage in the spine, the bus and its repeaters
+# squeezed through the 20 um of spine below the sensor, where 430 of 1,036
+# congested gcells lay, and in the south margin they met the memory-port wires
+# and buffers (5,400 congested gcells). Without regions the placer pulled the east
+# stage 168 um into the spine, and its path to the east pins missed by 199 ps.
+# The regions are made here, after the scan flops have replaced the plain ones,
+# because a replaced flop leaves its group.
+#
+# The other port registers have no region. Their ports leave them 60% of the
+# cycle, and held to the margin, or to 21.6 um beyond it, they piled up against
+# the region's inner edge, where most of the congested gcells lay (560 of 904,
+# then 590 of 1,459).
 proc fence_registers {block name box patterns} {
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -50,19 +59,39 @@ proc fence_registers {block name box patterns} {
     utl::info FLW 5 "region $name holds $count instances"
 }
 
-fence_registers $block west_ports [list 0 0 $west_margin $die_height] {
+fence_registers $block west_pass [list 0 0 $west_margin $spine_y0] {
     u_passthrough.west_q*
-    u_ingress.u_port.*
-    u_completion_merge.u_port.u_port.*
 }
-fence_registers $block east_ports \
-    [list [expr {$die_width - $east_margin}] 0 $die_width $die_height] {
+fence_registers $block east_pass \
+    [list [expr {$die_width - $east_margin}] 0 $die_width $spine_y0] {
     u_passthrough.out_data*
-    u_read_steer.u_port.*
-    u_invalidate_merge.u_port.u_port.*
 }
-fence_registers $block pass_centre \
-    [list [expr {$die_width / 2 - $centre_half_width}] $spine_y0 \
-          [expr {$die_width / 2 + $centre_half_width}] $spine_y1] {
+
+# Centre stage in the channel nearest the middle of the die in the south row
+set channel_box {}
+set best 1e9
+set south_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ntw_slice"} {
+        set box [$inst getBBox]
+        if {[$box yMax] / double($dbu) <= $spine_y0 + 0.01} {
+            lappend south_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+        }
+    }
+}
+set south_edges [lsort -real -index 0 $south_edges]
+for {set k 1} {$k < [llength $south_edges]} {incr k} {
+    set x0 [lindex $south_edges [expr {$k - 1}] 1]
+    set x1 [lindex $south_edges $k 0]
+    set distance [expr {abs(($x0 + $x1) / 2.0 - $die_width / 2.0)}]
+    if {$distance < $best} {
+        set best $distance
+        set channel_box [list $x0 $south_margin $x1 $spine_y0]
+    }
+}
+if {$channel_box eq {}} {
+    utl::error FLW 7 "no channel between the south row's slices"
+}
+fence_registers $block pass_centre $channel_box {
     u_passthrough.centre_q*
 }
