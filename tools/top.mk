@@ -39,7 +39,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/ntw_top/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/ntw_top/base
 top_flow_var = $(shell mkdir -p $(TOP_WORK) && $(TOP_FLOW) -s print-$(1) | sed -n 's/^$(1): //p')
 
-.PHONY: top-synth top-floorplan top-place top-grt top-route top-eco top-defs top-image top-check top-bumps
+.PHONY: top-synth top-floorplan top-place top-grt top-route top-cts top-route-only top-eco top-defs top-image top-check top-bumps
 
 # Synthesis
 top-synth:
@@ -88,8 +88,13 @@ top-grt:
 	$(MAKE) -j 1 -f $(firstword $(MAKEFILE_LIST)) top-defs
 
 # Clock tree, global and detailed routing, fill, final database and merged GDS
-top-route:
-	$(TOP_FLOW) do-cts do-5_1_grt
+top-route: top-cts top-route-only
+
+top-cts:
+	$(TOP_FLOW) do-cts
+
+top-route-only:
+	$(TOP_FLOW) do-5_1_grt
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) do-finish do-gds
 
