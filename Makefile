@@ -17,6 +17,8 @@ all: ci
 include tools/slice.mk
 include tools/top.mk
 include tools/equivalence.mk
+include tools/checks_sim.mk
+include tools/checks_layout.mk
 -include mk/model.mk
 
 # Checks on every landing
@@ -49,6 +51,38 @@ ci-early: slice-place
 
 clean:
 	rm -rf build/*
+
+# Every level from a clean checkout to GDS, the whole sign-off of each, and the
+# project's own checks. Each step runs even when an earlier check failed, so
+# that one run shows every miss; the target fails if any step did.
+SIGNOFF_FLOW_CORES ?= 8
+.PHONY: signoff signoff-build signoff-runs signoff-checks
+signoff:
+	status=0; \
+	$(MAKE) -j 1 signoff-build || exit 1; \
+	$(MAKE) -j 1 signoff-runs || status=1; \
+	$(MAKE) -j 1 signoff-checks || status=1; \
+	exit $$status
+
+signoff-build:
+	$(MAKE) -j 1 slice-eco NUM_CORES=$(SIGNOFF_FLOW_CORES)
+	$(MAKE) -j 1 slice-views NUM_CORES=$(SIGNOFF_FLOW_CORES)
+	$(MAKE) -j 1 top-synth TOP_THREADS=$(SIGNOFF_FLOW_CORES)
+	$(MAKE) -j 1 top-floorplan top-place top-route top-eco TOP_THREADS=$(SIGNOFF_FLOW_CORES)
+
+# The slice first, since the top's check of levels reads the slice's run.
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	exit $$status
+
+signoff-checks:
+	status=0; \
+	$(MAKE) -j 1 check-sim || status=1; \
+	$(MAKE) -j 1 check-layout FLAT_FROM=signoff FLAT_TOP_RUN=build/signoff/ntw_top \
+	    FLAT_SLICE_RUN=build/signoff/ntw_slice || status=1; \
+	exit $$status
 
 # Layout pictures of each level for the repository (doc/images, generated here)
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
