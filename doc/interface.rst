@@ -602,7 +602,8 @@ every transfer falls on a rising edge of ``clk_ctrl``.
 The port serves one access at a time. A write takes AW and W in either order
 or together and is answered on B before the port takes another access. A read
 takes AR and is answered on R. When a read and a write wait together, which
-goes first is free. Every response is OKAY. Writes to read-only or unmapped
+goes first is free. Every response is OKAY. Address bits [1:0] are ignored,
+since every register is a 32-bit word. Writes to read-only or unmapped
 addresses are ignored, and unmapped addresses read 0. ``ctl_wstrb`` selects the
 bytes written in the read-write registers and in APPLY.
 

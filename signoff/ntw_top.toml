@@ -76,6 +76,17 @@ scheme = "qualified"
 from = ["u_sensor_if.code_hold"]
 reason = "the held code is copied by the control side only after its toggle has passed the synchronizer"
 
+# Control port
+[[allow]]
+what = "constant_output"
+names = ["ctl_bresp", "ctl_rresp"]
+reason = "every register access completes, so both AXI4-Lite responses are always OKAY (0)"
+
+[[allow]]
+what = "unread_input"
+names = ["ctl_awaddr[0]", "ctl_awaddr[1]", "ctl_araddr[0]", "ctl_araddr[1]"]
+reason = "registers are 32-bit words, so the two byte-address bits of the control port select nothing"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
