@@ -88,9 +88,9 @@ signoff-checks:
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_64x64.lef \
-    $(SLICE_RESULTS)/ntw_slice.lef views/thermal_sensor.lef
-SLICE_PICTURE_DEF ?= $(SLICE_RESULTS)/3_3_place_gp.def
-TOP_PICTURE_DEF ?= $(TOP_RESULTS)/3_6_place_repair_timing.odb.def
+    $(SLICE_ECO_RESULTS)/ntw_slice.lef views/thermal_sensor.lef
+SLICE_PICTURE_DEF ?= $(SLICE_ECO_RESULTS)/6_final.def
+TOP_PICTURE_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
 
 .PHONY: pictures
 pictures:

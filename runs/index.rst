@@ -90,3 +90,43 @@ A dash means the stage does not give the figure.
      - 1,836 tracks on 1,703 edges
      - -
      - -
+   * - `S05 <s05_slice_first_route.rst>`__
+     - fa44812 (before)
+     - slice
+     - routed, ECO, sign-off timing checks, 145.8 x 115.02 um
+     - -21.1 (sign-off)
+     - -21.1
+     - +10.2
+     - 2,632 tracks on 2,164 edges
+     - 0
+     - 52.7%
+   * - `T04 <t04_top_congestion.rst>`__
+     - 59d846f
+     - top
+     - global route, six floorplans of pins and regions
+     - -
+     - -
+     - -
+     - 2,785 down to 407 tracks
+     - -
+     - -
+   * - `S06 <s06_slice_signoff.rst>`__
+     - 59d846f
+     - slice
+     - GDS, whole sign-off (fails on ir only)
+     - +12.4 (sign-off)
+     - 0
+     - +7.0
+     - 1,125 tracks on 901 edges
+     - 0
+     - 6,328 cells, 51.1%
+   * - `T05 <t05_top_signoff.rst>`__
+     - 3343cbc
+     - top
+     - GDS, whole sign-off, flat timing
+     - -13.7 (sign-off), -47.3 (flat)
+     - -31.6
+     - -2.5 (shift)
+     - 407 tracks on 385 edges
+     - 0
+     - 6.48 um channels
