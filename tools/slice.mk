@@ -120,12 +120,15 @@ slice-eco: slice-route
 	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
-# A DEF beside each saved database, since other tools cannot read laypnr's .odb
+# A DEF beside each saved database, since other tools cannot read laypnr's .odb.
+# The channel blockages, soft and partial, stay out: OpenROAD's DEF reader
+# refuses them.
 slice-def:
 	for stage in $(SLICE_STAGES); do \
 	    test -f $(SLICE_RESULTS)/$$stage.odb || continue; \
-	    printf 'read_db %s\nwrite_def %s\n' $(SLICE_RESULTS)/$$stage.odb $(SLICE_RESULTS)/$$stage.def \
-	        > $(SLICE_WORK)/write_def.tcl; \
+	    printf '%s\n' "read_db $(SLICE_RESULTS)/$$stage.odb" \
+	        'foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $$blockage }' \
+	        "write_def $(SLICE_RESULTS)/$$stage.def" > $(SLICE_WORK)/write_def.tcl; \
 	    $(LAYPNR) -exit $(SLICE_WORK)/write_def.tcl > $(SLICE_LOGS)/$$stage.def.log 2>&1 || exit 1; \
 	done
 
