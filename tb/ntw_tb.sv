@@ -1115,6 +1115,8 @@ module ntw_tb;
     core_quarantine = 1'b1;
     wait_cycles(6);
     monitor_on = 1'b1;
+    // The design's assertions start once every reset synchronizer has flushed.
+    $asserton;
     wait_cycles(14);
 
     // The control reset must outlast the core reset by four control cycles,
@@ -2256,6 +2258,9 @@ module ntw_tb;
   // Main
   initial begin
     string message;
+    // From a random start the slices' reset synchronizers may show the reset
+    // released before it has acted, so the design's assertions wait for it.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
