@@ -117,9 +117,10 @@ wrong figure.
      - medium
      - One fan-out register per column pair, the pass-through on M6 over a
        slice row, and the spine height taken from a track count.
-     - global route of the top, still open: the first one (run T03) overflows
-       by 1,836 tracks, almost all in the west margin, where pins spread over
-       the whole edge turn toward the spine
+     - global route of the top (runs T03 to T05): 1,836 tracks over at
+       first, in the west margin; 407 after the pins moved within the spine's
+       height and the pass-through's centre stage into a channel, and
+       detailed routing ended with no violation (run T05)
    * - DR-11
      - The slices draw about 2 W/mm2, and most of the drop is in the top's M9
        and M8. By estimate the top drops about 1.7% with bumps 50 um apart,
@@ -127,7 +128,9 @@ wrong figure.
      - medium
      - 0.4% inside a slice and 1.6% at the top, with bumps at a 40 um pitch
        for each rail.
-     - sign-off ir check
+     - sign-off ir check, still open: the slice drops 6.2% on VDD and 20.4% on
+       VSS at its edge rows (run S06) and the top 6.2% and 5.2% at the
+       slices' supply pins (run T05)
    * - H-1
      - A bias-table word with an uncorrectable error arrives on a refill.
        Any bias taken for its 32 pages can be wrong, and a later flip

@@ -11,16 +11,19 @@ chip must provide and what it receives.
 Status
 ======
 
-The design is at the trial netlist stage. Routing, GDS, parasitic extraction
-and sign-off have not been run yet and follow next. No view below has been
-built from a routed database, and every size and figure in these notes is a
-first estimate that will change with the layout.
+Both levels have been routed, merged to GDS and run through the whole
+sign-off (runs S06 and T05), but the block is not signed off. The misses,
+each with its figure, are listed in the sign-off pending list; the ones that
+matter to integration are the static drop at both levels, the top's setup
+on the memory controllers' readys, and 32 control ports without a port
+buffer. Views are those of these runs and change with the fixes.
 
 Hand-off views
 ==============
 
 Every view is built by the Makefile from the routed databases of the two
-levels.
+levels, after their ECO stage (``make signoff``; the slice's views with
+``make slice-views``).
 
 .. list-table::
    :header-rows: 1
@@ -37,14 +40,16 @@ levels.
      - abstract with pins on M4 and M6 (west and east) and on M5 and M7
        (north and south), supply on M9
    * - Liberty
-     - slow (SS, 0.63 V, 100 C) and fast (FF) corners, from the routed block
-     - the same corners
+     - slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, each written
+       in a session of its own from the routed block and its parasitics, with
+       no driving cell on the ports
+     - not written; the top is delivered as GDS and LEF
    * - netlist
      - final Verilog with scan chains stitched
      - final Verilog, slices and sensor as instances
    * - SPEF
-     - one per corner
-     - one per corner, without the inside of the slices
+     - one, from the flow's extraction; sign-off extracts its own per corner
+     - the same, without the inside of the slices
    * - SDC
      - ``func`` and ``shift`` modes
      - ``func`` and ``shift`` modes
@@ -155,6 +160,9 @@ The block has full scan on muxed scan flops. ``shift`` mode has
      - chain c of slice k from ``scan_slice_in[8k + c]`` to
        ``scan_slice_out[8k + c]``
 
-A slice chain holds about 700 flops (first estimate). The chains are stitched
-by location, and their exact lengths and order are in the hand-off netlist.
+A slice chain holds 1,041 or 1,042 flops and a top chain 1,672 to 2,135
+(run T05; the project's scan shift simulation measured every one). The
+chains are stitched by location, and their order is in the hand-off netlist.
+ASAP7's scan flop has only an inverted output, so a chain inverts at each
+flop.
 Only ``func`` and ``shift`` are timed, so capture at speed is not covered.
