@@ -48,8 +48,16 @@ die, in a build folder of its own) gave::
     fail drop/VDD: 1.019 % (at most 0.4), 7.13 mV at u_line_store.g_word[2].u_sram.u_macro
     fail drop/VSS: 33.552 % (at most 0.4), 235 mV at input833 (140.589, 114.75)
 
-The north VSS rail still got no via, because the straps end at the core's
-edge, on that rail's centre. The next grid extends the straps past the last
-rail, and adds straps over the SRAMs' supply bars, where the trial's VDD drop
-lay. The trial was not taken further, so the slice handed to the top is the
-one above.
+A second trial also ran the M5 straps on to the die's edge
+(``-extend_to_boundary``)::
+
+    fail drop/VDD: 1.019 % (at most 0.4), 7.13 mV at u_line_store.g_word[2].u_sram.u_macro (98.788, 24.72)
+    fail drop/VSS: 32.118 % (at most 0.4), 225 mV at input833 (140.589, 114.75)
+
+So the north VSS rail is still cut off near the east end of the inner edge,
+where the input buffers of the spine pins sit. The straps' ends were not the
+cause; the M5 straps there share the edge with the M5 pins of the ingress bus,
+and what pdngen leaves of them near the pins is the next thing to read. The
+VDD drop that remains lies at a register file's supply bars. Neither trial
+was taken further, so the slice handed to the top is the one above, and the
+flow is unchanged.
