@@ -9,6 +9,18 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock slew on the routed tree
+# The tree is built on placement estimates. In slice run S09 the router took one
+# gated leaf 80 um round a macro corner, and its registers saw 84 ps of clock
+# slew at the slow corner where the tree had planned 35 ps. ECO_CLOCK_SLEW, where
+# set, is the aim on register clock pins at the slow corner. A round that loses
+# slack or breaks a limit is undone (in run S10 the only round was, since the
+# routed tree met the aim already).
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+    log_cmd repair_clock_tree -max_slew $::env(ECO_CLOCK_SLEW) -max_skew $::env(ECO_CLOCK_SKEW) \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)]
+}
+
 # Repair
 remove_fillers
 log_cmd repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \

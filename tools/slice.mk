@@ -63,7 +63,7 @@ slice-synth: $(SLICE_NETLIST) $(SLICE_NETLIST_SDC)
 SLICE_STAMPS = $(SLICE_WORK)/stamps
 SLICE_FLOW_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_LAYOUT_SDC) $(sort $(wildcard $(PROJECT_ROOT)/flow/ntw_slice/*.tcl)) \
                     $(addprefix $(PROJECT_ROOT)/flow/common/, \
-                        scan_swap.tcl scan_stitch.tcl pre_cts.tcl post_cts.tcl pre_final.tcl)
+                        scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_cts.tcl post_cts.tcl pre_final.tcl)
 
 $(SLICE_STAMPS)/synth.sha: FORCE
 	$(PROJECT_ROOT)/scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
@@ -117,7 +117,7 @@ slice-eco: slice-route
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_0_routed.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_0_routed.sdc
 	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains
+	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains ECO_CLOCK_SLEW=55 ECO_CLOCK_SKEW=35
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # A DEF beside each saved database, since other tools cannot read laypnr's .odb.
