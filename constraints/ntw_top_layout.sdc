@@ -22,3 +22,16 @@ set_case_analysis 0 [get_pins {u_clock_reset.u_ctrl_clock_mux.u_cell/A2 u_clock_
 set_case_analysis 0 [get_pins {u_clock_reset.u_sensor_clock_mux.u_cell/A2 u_clock_reset.u_sensor_clock_mux.u_select_inverter/A}]
 set_input_delay {*}$core 0 [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
+
+# Hold aim on the inputs that end at the top's registers
+# Sign-off extracts with the kit's resistance for each via, and the router's
+# extraction leaves vias out. On the routed top of run T06 the same database
+# and constraints gave -1.2 ps of hold on the drd_addr inputs with the flow's
+# parasitics and -5.0 ps with sign-off's, since the clock reaches the
+# capturing registers later through the vias, and the ECO, which aimed at
+# 2 ps, read +2.5 ps where sign-off read -4.6 ps. Repair here sees these
+# inputs arrive 8 ps earlier than sign-off does. The memory controllers'
+# inputs and the slices' scan inputs end in the slices, whose readys leave a
+# window of about 9 ps, and keep sign-off's value.
+set_input_delay {*}$core -min -8 [get_ports -filter "direction == input" {ing_* cpl_* pt_in_* drd_* inv_* scan_in*}]
+set_input_delay {*}$ctrl -min -8 $control_inputs
