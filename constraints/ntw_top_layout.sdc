@@ -35,3 +35,13 @@ set_false_path -from [get_ports test_mode]
 # window of about 9 ps, and keep sign-off's value.
 set_input_delay {*}$core -min -8 [get_ports -filter "direction == input" {ing_* cpl_* pt_in_* drd_* inv_* scan_in*}]
 set_input_delay {*}$ctrl -min -8 $control_inputs
+
+# Setup of the slices' scan inputs
+# Functional mode holds scan_en at 0 and shift runs on a 10 ns clock (shift
+# constraints), so the paths from scan_slice_in into the slices are timed at the
+# core clock by the flow alone, which leaves scan_en free for hold. The slices'
+# first scan stages sit behind their hold buffers, and with half the period
+# taken outside the flow read -31.6 ps at u_slice0/scan_in[4] (run T07, before
+# the ECO). Here the budget outside is 0, which still asks these paths to fit
+# in one core clock period.
+set_input_delay {*}$core -max 0 [get_ports scan_slice_in*]
