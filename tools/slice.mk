@@ -117,7 +117,7 @@ slice-eco: slice-route
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_ECO_RESULTS)/6_0_routed.odb
 	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_ECO_RESULTS)/6_0_routed.sdc
 	$(SLICE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains ECO_CLOCK_SLEW=55 ECO_CLOCK_SKEW=35
+	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_ARGS=-all_gains ECO_CLOCK_SLEW=55 ECO_CLOCK_SKEW=35 ECO_SCAN_INPUTS='scan_in*'
 	$(SLICE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # A DEF beside each saved database, since other tools cannot read laypnr's .odb.
