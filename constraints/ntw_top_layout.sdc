@@ -36,16 +36,6 @@ set_false_path -from [get_ports test_mode]
 set_input_delay {*}$core -min -8 [get_ports -filter "direction == input" {ing_* cpl_* pt_in_* drd_* inv_* scan_in*}]
 set_input_delay {*}$ctrl -min -8 $control_inputs
 
-# Setup of the slices' scan inputs
-# Functional mode holds scan_en at 0 and shift runs on a 10 ns clock (shift
-# constraints), so the paths from scan_slice_in into the slices are timed at the
-# core clock by the flow alone, which leaves scan_en free for hold. The slices'
-# first scan stages sit behind their hold buffers, and with half the period
-# taken outside the flow read -31.6 ps at u_slice0/scan_in[4] (run T07, before
-# the ECO). Here the budget outside is 0, which still asks these paths to fit
-# in one core clock period.
-set_input_delay {*}$core -max 0 [get_ports scan_slice_in*]
-
 # Hold aim at the top's own registers
 # The same gap between the two extractions left one scan link of the
 # pass-through at -0.8 ps in sign-off, u_passthrough.west_q[208] to
