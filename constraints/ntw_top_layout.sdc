@@ -35,11 +35,3 @@ set_false_path -from [get_ports test_mode]
 # window of about 9 ps, and keep sign-off's value.
 set_input_delay {*}$core -min -8 [get_ports -filter "direction == input" {ing_* cpl_* pt_in_* drd_* inv_* scan_in*}]
 set_input_delay {*}$ctrl -min -8 $control_inputs
-
-# Hold aim at the top's own registers
-# The same gap between the two extractions left one scan link of the
-# pass-through at -0.8 ps in sign-off, u_passthrough.west_q[208] to
-# west_q[45]/SI, where the flow read +2.4 ps (run T07). The top's own
-# registers take 4 ps more hold uncertainty in the flow; the slices' clock
-# pins, behind which the readys' window lies, keep sign-off's value.
-set_clock_uncertainty -hold 14 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]

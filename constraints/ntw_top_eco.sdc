@@ -1,0 +1,12 @@
+# Top of the non-temporal write path: additions for the timing ECO on the routed top (ps)
+#
+# Read by the ECO after the layout constraints. Run T07 missed hold by 0.8 ps in
+# sign-off on one scan link of the pass-through, u_passthrough.west_q[208] to
+# west_q[45]/SI, where the flow read +2.4 ps: the flow's extraction leaves vias
+# out, sign-off's counts them. Here the top's own registers take 4 ps more hold
+# uncertainty, so that the ECO pads such links a little further; the slices'
+# clock pins, behind which the readys' window lies, keep sign-off's 10 ps.
+# In the layout constraints instead (run T08's first try), the same setting
+# reached hold repair after the clock tree, which then put in 7,799 hold
+# buffers, and the routed top missed setup by 62 ps.
+set_clock_uncertainty -hold 14 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
