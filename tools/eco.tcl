@@ -7,6 +7,10 @@ load_design 6_0_routed.odb 6_0_routed.sdc
 # Constraints on the built tree
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+# Additions for the ECO alone, where a level names a file of them
+if {[info exists ::env(ECO_EXTRA_SDC)] && $::env(ECO_EXTRA_SDC) ne ""} {
+    source $::env(ECO_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Hold buffers on the scan inputs
