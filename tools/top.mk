@@ -106,7 +106,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2 ECO_ARGS="-all_gains -design_args {-slew_margin 8 -cap_margin 8}" \
-	    ECO_EXTRA_SDC=$(TOP_ROOT)/constraints/ntw_top_eco.sdc ECO_CLOCK_SLEW=55 ECO_CLOCK_SKEW=35
+	    ECO_EXTRA_SDC=$(TOP_ROOT)/constraints/ntw_top_eco.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 top-defs:
