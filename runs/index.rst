@@ -170,3 +170,23 @@ A dash means the stage does not give the figure.
      - 499 on gcell edges
      - 0 (sign-off, 416 windows)
      - 6.48 um channels
+   * - `S10 <s10_slice_port_buffers.rst>`__
+     - 167f99c
+     - slice
+     - GDS, whole sign-off (fails on a pending row that no longer failed)
+     - +12.0 (sign-off)
+     - 0
+     - +7.5
+     - -
+     - 0
+     - 6,403 cells
+   * - `T07 <t07_top_hold_aim.rst>`__
+     - 9aa8b93
+     - top
+     - GDS, sign-off of slack and electrical only
+     - -69.9 (sign-off, into the slices' scan inputs)
+     - -439.2
+     - -0.8
+     - -
+     - -
+     - -

@@ -1,0 +1,78 @@
+===================================================
+Top on the slice with pinned port buffers (T07, T08)
+===================================================
+
+The top of run T06 missed hold by 4.6 ps (functional) and 4.9 ps (shift)
+on paths from ``drd_addr`` into the read steering, and 38 pins broke the
+slew limit behind the slice's read-request outputs.
+
+Why hold read differently
+-------------------------
+
+The routed database of T06 was timed at the fast corner with the same
+constraints three ways (sessions of laypnr and openroad, not part of the
+flow)::
+
+    flow's own parasitics (laypnr)                               -1.2 ps at skid_data[46]
+    laypnr's extraction again, with the kit's via resistance set  -1.2 ps (its extraction leaves it out)
+    openroad's extraction without via resistance                  -0.7 ps
+    openroad's extraction with the kit's via resistance           -4.6 ps (sign-off's figure)
+    sign-off's parasitics                                         -4.6 ps, -5.0 ps in laypnr
+
+Sign-off extracts with the kit's resistance for each via, the router's
+extraction leaves vias out, and the clock reaches the capturing registers
+about 11 ps later through them. Reading the constraints before or after the
+parasitics moved the figure by 0.2 ps only. The ECO's own figure, +2.5 ps,
+was a further 3.7 ps above the flow's plain timing.
+
+Changes (commits 45cd0d4 and 9aa8b93, layout constraints only):
+
+- the inputs that end at the top's registers carry a minimum input delay of
+  -8 ps in the flow; the memory controllers' inputs and ``scan_slice_in``,
+  which end in the slices, keep sign-off's 0;
+- ``scan_slice_in`` takes no input delay for setup in the flow: functional
+  mode holds ``scan_en`` at 0 in sign-off, and the flow, which leaves it
+  free, had spent its ECO rounds on those paths (first try below).
+
+Run T07
+-------
+
+The top rebuilt from synthesis on slice run S10's views, on 8 threads. A
+first try without the second change read -48.5 ps of setup on the routed
+top, worst at ``u_slice0/scan_in[4]``, and was stopped after seven ECO
+rounds that did not move it. Timed at the slow corner in a laypnr session,
+the paths from ``scan_slice_in`` into the slices' ``scan_in[4]`` missed by
+6.4 to 31.6 ps before the ECO.
+
+The run itself::
+
+    slice clock pins levelled to 442.2 - 453.1 ps (placement estimate, SS)
+    ECO, 34 rounds in 1,341 s: routed setup +1.4 ps, hold -28.6 ps;
+         ended setup +5.5 ps, hold -7.3 ps (ECO's own figures), 167 pins at or over the flow's limits
+
+Sign-off of slack and electrical only (``--only slack,electrical -j 4``, own
+folder)::
+
+    FAIL  electrical 13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row ntw_top:electrical:slew/*: remove the row
+    FAIL  slack      33 of 36 items passed
+            fail setup/func/SS: -0.06988 ns, scan_slice_in[12] to u_slice1/scan_in[4]; 11 of 21998 endpoints miss, by 0.4392 ns in all
+            fail hold/func/FF: -0.00082 ns, u_passthrough.west_q[208]$_DFF_P_/QN to u_passthrough.west_q[45]$_DFF_P_/SI; 1 endpoint
+            fail hold/shift/FF: the same path
+
+Slew at every pin now meets its limit, and the ``drd_addr`` paths meet hold.
+Sign-off's functional mode times the slices' scan inputs at the core clock,
+since the scan flops' setup arcs from SI stay with ``scan_en`` at 0, so the
+second change above gave the flow a budget that sign-off does not. The path
+arrives 0.3 ps before the slice's clock pin, while the slice's view asks
+for 31 ps: S10's chain 4 started behind nine hold buffers (run S10).
+The scan link of the pass-through read +2.4 ps in the flow's timing.
+
+Changes for T08: the slice's ECO takes the hold buffers off its scan inputs
+(run S11), and ``scan_slice_in`` keeps sign-off's setup budget in the flow
+again (commit 430a0cd). A first try of T08 also gave the top's own
+registers 4 ps more hold uncertainty in the layout constraints (commit
+050154f): hold repair after the clock tree then put in 7,799 hold buffers,
+and the routed top missed setup by 62.3 ps (-1,524 ps in all), so the try
+was stopped and the setting moved to constraints read by the ECO alone
+(commits c9ba2e6 and a78c127).
