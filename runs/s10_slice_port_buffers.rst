@@ -90,3 +90,15 @@ Hold at the fast corner in shift mode from ``scan_in[4]`` to its first
 stage went from +70.1 ps to +18.1 ps (a laypnr session on the flow's
 parasitics).
 
+
+Whole sign-off of S11 (``-j 4 --record``, 70 minutes beside the top's runs)::
+
+    SIGNOFF PASS ntw_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.013329 hold_slack_ns=0.008172 power_mw=57.382
+             cell_area_um2=6400.9 utilisation_pct=52.01 placed_cells=41974
+             clock_slew_ps=32.0 (typical) clock_skew_ns=0.0298 port_skew_ns=0.0170
+             ir_drop_pct=0.392 (2.75 mV against 2.8 mV)
+    notes:   drc ran on 36 of the die's 180 windows; coverage left out 5 of 394 points in the tracker
+
+The figures went to ``runs/signoff.csv``. The layout picture of the slice in
+``doc/images`` is of this run.
