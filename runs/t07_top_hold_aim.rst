@@ -76,3 +76,39 @@ registers 4 ps more hold uncertainty in the layout constraints (commit
 and the routed top missed setup by 62.3 ps (-1,524 ps in all), so the try
 was stopped and the setting moved to constraints read by the ECO alone
 (commits c9ba2e6 and a78c127).
+
+Run T08
+-------
+
+The top rebuilt from synthesis on slice run S11's views (commit dacf6c0 for
+the flow; ``make top-synth top-floorplan top-place top-route top-eco`` on 8
+threads)::
+
+    slice clock pins levelled to 458.9 - 463.7 ps (placement estimate, SS)
+    hold repair after the tree: 7,581 buffers
+    global route: congestion on 650 gcell edges (M6 228, M7 213), largest 2 H / 3 V
+    detailed route: 0 violations
+    ECO, 29 rounds in 1,672 s: routed setup -33.2 ps, hold -35.2 ps;
+         ended setup +6.0 ps, hold +2.1 ps (ECO's own figures), 210 pins at or over the flow's limits
+
+A second ECO on the same routed top first called the tree repair with a 55 ps
+slew aim at the slow corner: it left ``clk_core`` alone, whose slice pins
+carry skew on purpose, and undid its one round on ``clk_sens``. It was
+stopped, the setting was taken back (commit dacf6c0), and the first ECO's
+database is the one signed off.
+
+Sign-off of slack and electrical only (``--only slack,electrical -j 6``, own
+folder, 6 minutes)::
+
+    FAIL  electrical 13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row ntw_top:electrical:slew/*: remove the row
+    FAIL  slack      34 of 36 items passed
+            fail setup/func/SS: -0.011184 ns, mc6_rd_ready to u_slice6/mc_rd_ready; 16 of 21998 endpoints miss, by 0.04496 ns in all
+            fail hold/shift/FF: -0.012305 ns, u_registers.slice_bias_base[160]$_DFFE_PP_/QN to u_sensor_if.code_hold[0]$_DFFE_PP_/SI; 1 endpoint
+
+Slew and functional hold pass, and the slices' scan inputs meet setup. The
+readys' path into ``u_slice6`` is the port, a hold buffer of 24 ps that the
+ECO put in, the input buffer and the slice's pin, which asks for 159 ps of
+setup before its clock pin (S09's view asked 54 ps at its smallest slew,
+S11's 128 ps). The scan link into the sensor interface crosses from
+``clk_ctrl`` to ``clk_sens`` in functional mode, where it has no hold check.
