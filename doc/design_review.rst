@@ -128,9 +128,10 @@ wrong figure.
      - medium
      - 0.4% inside a slice and 1.6% at the top, with bumps at a 40 um pitch
        for each rail.
-     - sign-off ir check: the slice drops 0.39% on both rails (run S09); the
-       top, still open, drops 2.17% and 2.06% at the slices' own nodes (run
-       T06)
+     - sign-off ir check: the slice drops 0.39% on both rails (runs S09 and
+       S11); the top, still open, drops 2.59% on VDD, at the south edge's row
+       of port and hold buffers in the south-west corner, and 2.07% on VSS, at
+       the slices' own nodes (run T08)
    * - H-1
      - A bias-table word with an uncorrectable error arrives on a refill.
        Any bias taken for its 32 pages can be wrong, and a later flip

@@ -12,11 +12,12 @@ Status
 ======
 
 Both levels have been routed, merged to GDS and run through sign-off (runs
-S09 and T06; the top without sign-off's timing audit), but the block is not
-signed off. The misses, each with its figure, are listed in the sign-off
-pending list; the ones that matter to integration are the top's static drop
-(2.17% against 1.6%), hold on the ``drd_addr`` inputs (-4.9 ps at the fast
-corner) and slew on the slices' outputs toward the memory controllers' ports.
+S11 and T08). The slice is signed off (SIGNOFF PASS); the top is not. Its
+misses, each with its figure, are listed in the sign-off pending list; the
+ones that matter to integration are setup on the memory controllers' readys
+into the slices (-11.2 ps at the slow corner), the top's static drop (2.59%
+on VDD and 2.07% on VSS against 1.6%), clock slew at the top at the typical
+corner, and hold on one scan link in shift mode (-12.3 ps).
 Views are those of these runs and change with the fixes.
 
 Hand-off views
@@ -165,7 +166,7 @@ The block has full scan on muxed scan flops. ``shift`` mode has
        ``scan_slice_out[8k + c]``
 
 A slice chain holds 1,041 or 1,042 flops and a top chain 1,672 to 2,135
-(run T06; the project's scan shift simulation measured every one). The
+(run T08; the project's scan shift simulation measured every one). The
 chains are stitched by location, and their order is in the hand-off netlist.
 ASAP7's scan flop has only an inverted output, so a chain inverts at each
 flop.

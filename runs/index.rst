@@ -190,3 +190,23 @@ A dash means the stage does not give the figure.
      - -
      - -
      - -
+   * - `S11 <s10_slice_port_buffers.rst>`__
+     - b9938e8
+     - slice
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +13.3 (sign-off)
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 6,401 cells, 52.0% of the rows
+   * - `T08 <t07_top_hold_aim.rst>`__
+     - dacf6c0
+     - top
+     - GDS, whole sign-off with the timing audit (fails on port skew)
+     - -11.2 (sign-off), -5.5 (flat)
+     - -45.0
+     - +4.2 (func), -12.3 (shift)
+     - 650 on gcell edges
+     - 0 (sign-off, 416 windows)
+     - 6.48 um channels

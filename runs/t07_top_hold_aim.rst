@@ -112,3 +112,42 @@ ECO put in, the input buffer and the slice's pin, which asks for 159 ps of
 setup before its clock pin (S09's view asked 54 ps at its smallest slew,
 S11's 128 ps). The scan link into the sensor interface crosses from
 ``clk_ctrl`` to ``clk_sens`` in functional mode, where it has no hold check.
+
+Whole sign-off of T08
+---------------------
+
+``signoff run signoff/ntw_top.toml -j 12 --record`` on the database above
+(the first ECO's), from 01:52 with the slice's whole run S11 passed, and
+the pending list of commit 5cfa12a::
+
+    PASS  lock, size, structure, design, placement, crossings (8), equiv, rtl, bench (16),
+          coverage, grid, parasitics, electrical (13 of 13), corners, gatesim (24), macros,
+          power, mutants, lvs, routing, exceptions (3), constrained (19), sdc (21)
+    OPEN  slack        34 of 36 items passed
+            fail setup/func/SS: -0.011184 ns, mc6_rd_ready to u_slice6/mc_rd_ready; 16 of 21998 endpoints miss
+            fail hold/shift/FF: -0.012305 ns, u_registers.slice_bias_base[160] to u_sensor_if.code_hold[0]/SI; 1 endpoint
+    OPEN  ir           2 of 4 items passed
+            fail drop/VDD: 2.5853 %, 18.1 mV at hold26429 (29.889, 0.27)
+            fail drop/VSS: 2.0653 %, 14.5 mV at u_slice0 (90.783, 62.91)
+    FAIL  clocks       8 of 13 items passed
+            fail port_skew/func/SS/clk_core: 0.13676 ns (at most 0.04717), u_passthrough.west_q[336] at 0.8722, mean 0.7354; 217 of 2434 port registers over
+            fail port_skew/func/TT/clk_core: 0.11635 ns; 179 of 2434 over
+            fail port_skew/func/FF/clk_core: 0.10179 ns; 179 of 2434 over
+            fail slew/func/TT and slew/shift/TT: 78.811 ps (at most 60), u_passthrough.west_q[316]/CLK; 159 of 7153 pins over (pending)
+    note: constrained: timed by set_max_delay alone, with no port budget: rst_core_n, rst_ctrl_n, rst_sens_n
+
+The timing audit took about an hour a mode, both modes side by side; the
+earlier estimate of six hours had counted only the second half of its census
+of the ports. Run T06's database, audited apart (``--only
+sdc,exceptions,constrained,clocks -j 2``, 2.3 hours with the modes one after
+the other), passed sdc, exceptions and constrained and every port-skew item,
+and failed clock slew at the typical corner (65.7 ps on 63 pins).
+
+Port skew is new in T08: the top's registers spread over 166 ps at the slow
+corner (67 ps in T06), and the pass-through's west stage sits at the end of a
+branch of slow clock buffers. Timed in a laypnr session on the flow's
+parasitics, the clock reaches ``u_passthrough.west_q[336]`` through
+``clkbuf_11_0_0`` (BUFx5, 94 ps), ``clkbuf_12_0_0`` (BUFx8, 89 ps),
+``clkbuf_13_0__f`` (BUFx8, 94 ps) and a leaf of 23 registers (85 ps), with
+60 to 83 ps of slew. Port skew was not on the pending list, so the verdict
+is FAIL; the row was added after the run (commit of this record).
