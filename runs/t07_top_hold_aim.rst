@@ -151,3 +151,22 @@ parasitics, the clock reaches ``u_passthrough.west_q[336]`` through
 ``clkbuf_13_0__f`` (BUFx8, 94 ps) and a leaf of 23 registers (85 ps), with
 60 to 83 ps of slew. Port skew was not on the pending list, so the verdict
 is FAIL; the row was added after the run (commit of this record).
+
+The project's own checks on T08 and S11 (``make check-sim`` and ``make
+check-layout FLAT_FROM=signoff``, after the whole runs)::
+
+    check-scan: PASS, slice 8 chains of 1041 to 1042 flops, top 4 chains of 1672 to 2135 flops and 64 slice chains through its ports
+    check-xprop: PASS, rtl 0 of 122 unknown; gate 0 of 122 unknown
+    check-passthrough: PASS, 3 cycles on all 560 bits, RTL and gate
+    check_floorplan_routed slice: PASS; utilization_pct 51.5, aspect 1.296, slvt_pct 9.9
+    check_floorplan_routed top: PASS; channel_um 6.480 to 6.480, spine_um 70.200 to 70.200, slvt_pct 5.8
+    check_sensor: PASS; keep-out 0 cells (nearest 10.016 um), blocked 7 of 7, 0 signal shapes over it, VDDA and VSSA reach their bumps
+    clock_report top slow: clk_core 6690 registers 698 to 865 ps, skew 166; clk_ctrl skew 7; clk_sens skew 6; between levels -1 ps
+    clock_report top fast: clk_core 6690 registers 392 to 513 ps, skew 120; between levels 6 ps
+    flat_timing func: FAIL, setup -5.5 ps on 3 endpoints (+5.7 against the worse level), hold +4.2 ps
+    flat_timing shift: FAIL, hold -12.2 ps on 1 endpoint (+0.1 against the worse level), setup +18.0 ps
+    every check also failed on its broken copy, as it should
+
+The flat misses are the readys' setup and the shift-mode scan link that
+sign-off reports; flat timing finds the readys 5.7 ps better than the top's
+sign-off, which times the slices by their Liberty.
