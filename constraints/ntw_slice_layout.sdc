@@ -17,3 +17,13 @@ set_false_path -hold -from [get_ports scan_en]
 # repair aim at 75 ps there. Without a limit of its own, a leaf left five
 # registers at 70.4 ps (run S08).
 set_max_transition 75 -clock_path [all_clocks]
+
+# Memory controller read ready
+# mc_rd_ready reaches the read queue's control registers without a register
+# of its own, through the pop logic and the hold buffers ahead of those
+# registers. The top's path from its port to the slice's pin, a port buffer and
+# a short wire, takes up part of the 40% that sign-off's budget leaves outside,
+# and in run T08 the top then missed setup into the slices by 11.2 ps, where
+# the slice's own path had 16.8 ps in hand. The flow times the ready at 45%,
+# so that repair shortens the pop logic; sign-off keeps 40%.
+set_input_delay {*}$core -max [expr {0.45 * $period}] [get_ports mc_rd_ready]
