@@ -74,4 +74,50 @@ foreach first_stage {u_registers.u_code_sync.first$_DFF_P_ u_sensor_if.u_enable_
         -buffer_name sync_hold_pad -net_name sync_hold_pad
 }
 
+# Scan steps across the sensor clock
+# The chain that holds the control and sensor flops steps from a control flop to
+# a sensor flop and back (scan_stitch.tcl). In shift mode the test muxes put
+# both domains on the scan clock, so each step is a hold path there; in
+# functional mode the two clocks are asynchronous and have no hold check, so
+# repair, which reads the functional constraints, leaves the steps unpadded:
+# -12.3 ps at u_sensor_if.code_hold[0] in shift mode at the fast corner (run T08).
+# Each step whose two flops lie on different clocks, one of them the sensor
+# clock, gets SCAN_CROSSING_PADS buffers ahead of its scan input. Shift-mode
+# setup had over 100 ps in hand on these steps.
+proc clock_names {pin} {
+    lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]
+}
+set crossing_steps 0
+foreach scan_pin [get_pins -quiet */SI] {
+    set flop [get_cells -of_objects $scan_pin]
+    set clock_pin [get_pins -quiet "[get_full_name $flop]/CLK"]
+    if {[llength $clock_pin] != 1} {
+        continue
+    }
+    set capture [clock_names $clock_pin]
+    set launch {}
+    foreach start [get_fanin -to $scan_pin -startpoints_only] {
+        if {[get_property $start is_clock]} {
+            lappend launch {*}[clock_names $start]
+        }
+    }
+    set launch [lsort -unique $launch]
+    if {[llength $launch] == 0 || $launch eq $capture} {
+        continue
+    }
+    if {("clk_sens" in $launch) == ("clk_sens" in $capture)} {
+        continue
+    }
+    for {set pad 0} {$pad < $::env(SCAN_CROSSING_PADS)} {incr pad} {
+        insert_buffer -buffer_cell $::env(SYNC_PAD_BUFFER) -load_pins $scan_pin \
+            -buffer_name scan_hold_pad -net_name scan_hold_pad
+    }
+    incr crossing_steps
+    utl::info FLW 937 "post_cts.tcl: [get_full_name $scan_pin] ([join $capture ,]) from [join $launch ,],\
+        behind $::env(SCAN_CROSSING_PADS) $::env(SYNC_PAD_BUFFER)"
+}
+if {$crossing_steps == 0} {
+    utl::error FLW 936 "post_cts.tcl: no scan step across the sensor clock found"
+}
+
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
