@@ -95,10 +95,10 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # About 21 ps at the slow corner into a slice's clock pin
 export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
-# About 10 ps at the fast corner ahead of each synchronizer's first stage
+# About 10 ps at the fast corner each, three ahead of each register input that
+# crosses the sensor clock, for shift-mode hold
 export SYNC_PAD_BUFFER = BUFx2_ASAP7_75t_R
-# Three such buffers ahead of each scan step across the sensor clock
-export SCAN_CROSSING_PADS = 3
+export SENSOR_CROSSING_PADS = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 # Leaves stay small and compact: with clusters of up to 64 flops the pass-through
 # stages in the margins saw 60 ps of leaf wire and 130 ps of spread.

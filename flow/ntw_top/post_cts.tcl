@@ -59,65 +59,67 @@ foreach pin_name $slice_pins {
         arrival [format %.1f [rising_arrival $pin_name]] ps, latest before [format %.1f $latest] ps"
 }
 
-# Synchronizer first stages
-# In shift mode the test muxes put the sensor and control domains on the core
-# clock, so their crossings become hold paths, which the functional constraints
-# that repair reads leave untimed (-2.5 ps at the code synchronizer, run T05).
-# A buffer ahead of each first stage pads them; the functional crossing is
-# asynchronous and loses nothing by it.
-foreach first_stage {u_registers.u_code_sync.first$_DFF_P_ u_sensor_if.u_enable_sync.first$_DFF_P_} {
-    set data_pin [get_pins -quiet "$first_stage/D"]
-    if {[llength $data_pin] != 1} {
-        utl::error FLW 933 "post_cts.tcl: no data pin on $first_stage"
-    }
-    insert_buffer -buffer_cell $::env(SYNC_PAD_BUFFER) -load_pins $data_pin \
-        -buffer_name sync_hold_pad -net_name sync_hold_pad
-}
-
-# Scan steps across the sensor clock
-# The chain that holds the control and sensor flops steps from a control flop to
-# a sensor flop and back (scan_stitch.tcl). In shift mode the test muxes put
-# both domains on the scan clock, so each step is a hold path there; in
-# functional mode the two clocks are asynchronous and have no hold check, so
-# repair, which reads the functional constraints, leaves the steps unpadded:
-# -12.3 ps at u_sensor_if.code_hold[0] in shift mode at the fast corner (run T08).
-# Each step whose two flops lie on different clocks, one of them the sensor
-# clock, gets SCAN_CROSSING_PADS buffers ahead of its scan input. Shift-mode
-# setup had over 100 ps in hand on these steps.
+# Crossings of the sensor clock
+# In shift mode the test muxes put the sensor, control and core domains on the
+# scan clock, so every path between the sensor clock and another becomes a hold
+# path there. In functional mode those clocks are asynchronous and have no hold
+# check, so repair, which reads the functional constraints, leaves them
+# unpadded: -2.5 ps at the code synchronizer (run T05, before its first pad),
+# -12.3 ps on a scan step from a control flop into the sensor interface (run
+# T08), and -7.3 ps at the code synchronizer behind one pad with the tree of run
+# T09. Each register input, data or scan, that a register on the other side of
+# the sensor clock reaches gets SENSOR_CROSSING_PADS buffers ahead of it, which
+# repair may not remove. The functional crossings keep their bound of a control
+# clock period (set_max_delay), which the pads leave far from binding, and
+# shift-mode setup had over 100 ps in hand on them.
 proc clock_names {pin} {
     lsort -unique [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
-set crossing_steps 0
-foreach scan_pin [get_pins -quiet */SI] {
-    set flop [get_cells -of_objects $scan_pin]
+set padded_pins {}
+foreach data_pin [get_pins -quiet {*/D */SI}] {
+    set flop [get_cells -of_objects $data_pin]
     set clock_pin [get_pins -quiet "[get_full_name $flop]/CLK"]
     if {[llength $clock_pin] != 1} {
         continue
     }
     set capture [clock_names $clock_pin]
+    if {[llength $capture] == 0} {
+        continue
+    }
     set launch {}
-    foreach start [get_fanin -to $scan_pin -startpoints_only] {
+    foreach start [get_fanin -to $data_pin -startpoints_only] {
         if {[get_property $start is_clock]} {
             lappend launch {*}[clock_names $start]
         }
     }
     set launch [lsort -unique $launch]
-    if {[llength $launch] == 0 || $launch eq $capture} {
+    if {"clk_sens" in $capture} {
+        set crossing [expr {[llength [lsearch -all -inline -not -exact $launch clk_sens]] > 0}]
+    } else {
+        set crossing [expr {"clk_sens" in $launch}]
+    }
+    if {!$crossing} {
         continue
     }
-    if {("clk_sens" in $launch) == ("clk_sens" in $capture)} {
-        continue
+    set data_name [get_full_name $data_pin]
+    for {set pad 0} {$pad < $::env(SENSOR_CROSSING_PADS)} {incr pad} {
+        insert_buffer -buffer_cell $::env(SYNC_PAD_BUFFER) -load_pins [get_pins $data_name] \
+            -buffer_name sensor_hold_pad -net_name sensor_hold_pad
+        set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $data_name]] -filter "direction == output"]]
     }
-    for {set pad 0} {$pad < $::env(SCAN_CROSSING_PADS)} {incr pad} {
-        insert_buffer -buffer_cell $::env(SYNC_PAD_BUFFER) -load_pins $scan_pin \
-            -buffer_name scan_hold_pad -net_name scan_hold_pad
+    lappend padded_pins $data_name
+    utl::info FLW 937 "post_cts.tcl: $data_name ([join $capture ,]) from [join $launch ,],\
+        behind $::env(SENSOR_CROSSING_PADS) $::env(SYNC_PAD_BUFFER)"
+}
+# The synchronizers' first stages and at least one scan step each way are among them.
+foreach expected {{u_registers.u_code_sync.first$_DFF_P_/D} {u_sensor_if.u_enable_sync.first$_DFF_P_/D}} {
+    if {$expected ni $padded_pins} {
+        utl::error FLW 933 "post_cts.tcl: $expected is not among the sensor crossings"
     }
-    incr crossing_steps
-    utl::info FLW 937 "post_cts.tcl: [get_full_name $scan_pin] ([join $capture ,]) from [join $launch ,],\
-        behind $::env(SCAN_CROSSING_PADS) $::env(SYNC_PAD_BUFFER)"
 }
-if {$crossing_steps == 0} {
-    utl::error FLW 936 "post_cts.tcl: no scan step across the sensor clock found"
+if {[llength [lsearch -all -glob $padded_pins */SI]] < 2} {
+    utl::error FLW 936 "post_cts.tcl: fewer than two scan steps across the sensor clock found"
 }
+utl::info FLW 938 "post_cts.tcl: [llength $padded_pins] register inputs across the sensor clock padded"
 
 source $::env(PROJECT_ROOT)/flow/common/post_cts.tcl
