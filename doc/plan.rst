@@ -972,7 +972,11 @@ Power
 
 The top's grid is a mesh on M8 and M9, fed from bumps and dropping through M7
 and M6 to the slices' M5 straps, which are the slices' supply pins. M6 carries
-each rail every 5.4 um and M7 every 10.8 um. The VDD and VSS bumps each lie on
+each rail every 5.4 um, with one more strap of each rail as near each slice
+row's mid-height as the others allow, and M7 carries each rail every 5.4 um.
+The drop analysis feeds a slice's draw along its mid-height, so the extra
+straps and the denser M7 take the slices' current there (*Runs*, runs T09
+and T10). The VDD and VSS bumps each lie on
 a 40 um grid, the two grids offset by half a pitch in x and y. Each bump lands
 on a 16 um pad over three M9 straps of its rail, and sign-off takes it as
 points along those straps.

@@ -210,3 +210,33 @@ A dash means the stage does not give the figure.
      - 650 on gcell edges
      - 0 (sign-off, 416 windows)
      - 6.48 um channels
+   * - `S12 <s12_t09_tree_and_ready.rst>`__
+     - 055b717
+     - slice
+     - GDS, whole sign-off: SIGNOFF PASS
+     - +12.8 (sign-off)
+     - 0
+     - +10.5
+     - -
+     - 0
+     - 6,393 cells, 52.0% of the rows
+   * - `T09 <s12_t09_tree_and_ready.rst>`__
+     - bfd4643
+     - top
+     - GDS, sign-off of slack, electrical and ir only; then again from the tree
+     - +6.0 (sign-off, second build)
+     - 0
+     - -7.3 (shift, first build), +10.4 (second build)
+     - -
+     - -
+     - 6.48 um channels
+   * - `T10 <s12_t09_tree_and_ready.rst>`__
+     - 797c3b4
+     - top
+     - GDS, whole sign-off stopped after ir (machine shut down)
+     - +6.1 (sign-off)
+     - 0
+     - +6.7
+     - 241 on gcell edges
+     - 0 (detailed route)
+     - 6.48 um channels

@@ -28,7 +28,7 @@ Run S10 (``make slice-eco slice-views`` on 8 threads, then sign-off with
             routed setup -12.6 ps, hold +10.9 ps; ended setup +8.4 ps, hold +10.9 ps, 13 pins at or over limits
 
 The worst register clock slew on the routed slice, read by a session of
-laypnr on the flow's own parasitics at the slow corner, is 45.6 ps (84.3 ps
+the router on the flow's own parasitics at the slow corner, is 45.6 ps (84.3 ps
 in S09), at a clock gate of the merge buffer.
 
 The views changed as follows (slow corner, from the Liberty files):
@@ -54,7 +54,7 @@ The views changed as follows (slow corner, from the Liberty files):
 
 The ready's setup grew with the new placement of the read queue's control.
 Chain 4 now starts behind nine hold buffers, 70 ps more than hold at the fast
-corner asks for in shift mode (a laypnr session on the flow's parasitics,
+corner asks for in shift mode (a session of the router on the flow's parasitics,
 shift constraints); the top's flow then read -31.6 ps on the paths from
 ``scan_slice_in`` (run T07), see there.
 
@@ -87,7 +87,7 @@ Setup of the views at the scan inputs, slow corner, at the smallest slew
     S11      -98.5   -74.0  -114.2   -97.1  -110.8   -97.6  -119.0   -91.8
 
 Hold at the fast corner in shift mode from ``scan_in[4]`` to its first
-stage went from +70.1 ps to +18.1 ps (a laypnr session on the flow's
+stage went from +70.1 ps to +18.1 ps (a session of the router on the flow's
 parasitics).
 
 

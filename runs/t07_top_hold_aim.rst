@@ -10,14 +10,14 @@ Why hold read differently
 -------------------------
 
 The routed database of T06 was timed at the fast corner with the same
-constraints three ways (sessions of laypnr and openroad, not part of the
+constraints three ways (sessions of the router and of openroad, not part of the
 flow)::
 
-    flow's own parasitics (laypnr)                               -1.2 ps at skid_data[46]
-    laypnr's extraction again, with the kit's via resistance set  -1.2 ps (its extraction leaves it out)
+    flow's own parasitics (the router)                               -1.2 ps at skid_data[46]
+    the router's extraction again, with the kit's via resistance set  -1.2 ps (its extraction leaves it out)
     openroad's extraction without via resistance                  -0.7 ps
     openroad's extraction with the kit's via resistance           -4.6 ps (sign-off's figure)
-    sign-off's parasitics                                         -4.6 ps, -5.0 ps in laypnr
+    sign-off's parasitics                                         -4.6 ps, -5.0 ps in the router
 
 Sign-off extracts with the kit's resistance for each via, the router's
 extraction leaves vias out, and the clock reaches the capturing registers
@@ -40,7 +40,7 @@ Run T07
 The top rebuilt from synthesis on slice run S10's views, on 8 threads. A
 first try without the second change read -48.5 ps of setup on the routed
 top, worst at ``u_slice0/scan_in[4]``, and was stopped after seven ECO
-rounds that did not move it. Timed at the slow corner in a laypnr session,
+rounds that did not move it. Timed at the slow corner in a session of the router,
 the paths from ``scan_slice_in`` into the slices' ``scan_in[4]`` missed by
 6.4 to 31.6 ps before the ECO.
 
@@ -145,7 +145,7 @@ and failed clock slew at the typical corner (65.7 ps on 63 pins).
 
 Port skew is new in T08: the top's registers spread over 166 ps at the slow
 corner (67 ps in T06), and the pass-through's west stage sits at the end of a
-branch of slow clock buffers. Timed in a laypnr session on the flow's
+branch of slow clock buffers. Timed in a session of the router on the flow's
 parasitics, the clock reaches ``u_passthrough.west_q[336]`` through
 ``clkbuf_11_0_0`` (BUFx5, 94 ps), ``clkbuf_12_0_0`` (BUFx8, 89 ps),
 ``clkbuf_13_0__f`` (BUFx8, 94 ps) and a leaf of 23 registers (85 ps), with
