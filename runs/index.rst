@@ -240,3 +240,23 @@ A dash means the stage does not give the figure.
      - 241 on gcell edges
      - 0 (detailed route)
      - 6.48 um channels
+   * - `S13 <s13_t11_rebuild.rst>`__
+     - 4ffede1
+     - slice
+     - GDS from a clean build folder, whole sign-off: SIGNOFF PASS
+     - +16.1 (sign-off)
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 51.2% of the rows
+   * - `T11 <s13_t11_rebuild.rst>`__
+     - 4ffede1
+     - top
+     - GDS from a clean build folder; whole sign-off without verdict at the record (drc and the last checks running)
+     - +20.6 (sign-off)
+     - 0
+     - +1.9
+     - -
+     - 0 (sign-off routing)
+     - 6.48 um channels

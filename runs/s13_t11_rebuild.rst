@@ -1,0 +1,54 @@
+Both levels rebuilt from a clean build folder (S13, T11)
+=======================================================
+
+The build folder of runs S12 and T10 was lost with its machine. Both levels
+were built again from commit 4ffede1 on an empty build folder, on 8 threads:
+``make slice-eco slice-views``, then ``make top-synth top-floorplan
+top-place top-route top-eco``.
+
+Slice run S13
+-------------
+
+Flow (about 45 minutes from synthesis to the ECO's GDS)::
+
+    ECO: worst slack max +7.23 ps, min +10.16 ps (the flow's constraints; S12 +7.16, +10.83)
+
+Whole sign-off (``signoff run signoff/ntw_slice.toml -j 4 --record``)::
+
+    SIGNOFF PASS ntw_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.01607 hold_slack_ns=0.008928 power_mw=56.501 utilisation_pct=51.17
+             ir_drop_pct=0.392 clock_slew_ps=40.8 port_skew_ns=0.0212 clock_skew_ns=0.0474
+
+Top run T11
+-----------
+
+Flow (about 9 minutes from synthesis to the ECO's GDS)::
+
+    ECO (setup aim 12 ps): worst slack max +14.26 ps, min +3.35 ps; antenna 0 pin, 0 net violations
+
+Sign-off of slack and electrical alone (``--only slack,electrical -j 4``,
+own folder), before the slice's run had ended::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    setup_slack_func_SS_ns 0.020578, hold_slack_func_FF_ns 0.001911, hold_slack_shift_FF_ns 0.002018
+
+Whole sign-off (``signoff run signoff/ntw_top.toml -j 13 --record``), after
+S13's run had ended. At the time of this record it had passed::
+
+    lock size structure design placement crossings rtl equiv bench(16) coverage
+    parasitics electrical slack(36) corners grid gatesim(24) macros power mutants
+    ir lvs routing exceptions clocks constrained sdc
+    ir: VDD worst drop 8.19 mV (1.17%), VSS 9.77 mV (1.40%)
+
+drc, antenna, frozen, levels, goals, faults and record had not ended, and the
+run had given no verdict.
+
+The project's simulation checks on T11's netlists (``make check-sim``)::
+
+    check-scan: PASS, slice 8 chains of 1041 to 1042 flops, top 4 chains of 1672 to 2136 flops and 64 slice chains through its ports
+    check-xprop: PASS, rtl 0 of 122 unknown; gate 0 of 122 unknown
+    check-passthrough: PASS, rtl 3 cycles on all 560 bits; gate 3 cycles on all 560 bits
+
+Flat timing and ``check-layout`` were not run on S13 and T11; their last
+figures are T10's (*Runs*, run T10).
