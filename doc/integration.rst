@@ -11,14 +11,14 @@ chip must provide and what it receives.
 Status
 ======
 
-Both levels have been routed, merged to GDS and run through sign-off (runs
-S11 and T08). The slice is signed off (SIGNOFF PASS); the top is not. Its
-misses, each with its figure, are listed in the sign-off pending list; the
-ones that matter to integration are setup on the memory controllers' readys
-into the slices (-11.2 ps at the slow corner), the top's static drop (2.59%
-on VDD and 2.07% on VSS against 1.6%), clock slew at the top at the typical
-corner, and hold on one scan link in shift mode (-12.3 ps).
-Views are those of these runs and change with the fixes.
+Both levels have been routed from a clean build folder, merged to GDS and
+run through sign-off (runs S13 and T11). The slice is signed off (SIGNOFF
+PASS). The top's whole sign-off had passed 26 checks, slack, ir, lvs and
+routing among them, and had not ended drc and its last checks when this
+record was written. Open items that matter to integration: hold at the fast
+corner on the memory controllers' write readys into the slices (+1.9 ps by
+the top's own sign-off, and -3.0 ps by the project's flat timing on run
+T10). Views are those of these runs.
 
 Hand-off views
 ==============
