@@ -13,9 +13,7 @@ Status
 
 Both levels have been routed from a clean build folder, merged to GDS and
 run through sign-off (runs S13 and T11). The slice is signed off (SIGNOFF
-PASS). The top's whole sign-off had passed 26 checks, slack, ir, lvs and
-routing among them, and had not ended drc and its last checks when this
-record was written. Open items that matter to integration: hold at the fast
+PASS), and so is the top (SIGNOFF PASS, 29 checks passed). Open items that matter to integration: hold at the fast
 corner on the memory controllers' write readys into the slices (+1.9 ps by
 the top's own sign-off, and -3.0 ps by the project's flat timing on run
 T10). Views are those of these runs.

@@ -253,7 +253,7 @@ A dash means the stage does not give the figure.
    * - `T11 <s13_t11_rebuild.rst>`__
      - 4ffede1
      - top
-     - GDS from a clean build folder; whole sign-off without verdict at the record (drc and the last checks running)
+     - GDS from a clean build folder, whole sign-off: SIGNOFF PASS
      - +20.6 (sign-off)
      - 0
      - +1.9

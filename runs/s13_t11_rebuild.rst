@@ -33,16 +33,15 @@ own folder), before the slice's run had ended::
     PASS  slack        36 of 36 items passed
     setup_slack_func_SS_ns 0.020578, hold_slack_func_FF_ns 0.001911, hold_slack_shift_FF_ns 0.002018
 
-Whole sign-off (``signoff run signoff/ntw_top.toml -j 13 --record``), after
-S13's run had ended. At the time of this record it had passed::
+Whole sign-off (``signoff run signoff/ntw_top.toml -j 13 --record``, 1 hour
+22 minutes), after S13's run had ended::
 
-    lock size structure design placement crossings rtl equiv bench(16) coverage
-    parasitics electrical slack(36) corners grid gatesim(24) macros power mutants
-    ir lvs routing exceptions clocks constrained sdc
-    ir: VDD worst drop 8.19 mV (1.17%), VSS 9.77 mV (1.40%)
-
-drc, antenna, frozen, levels, goals, faults and record had not ended, and the
-run had given no verdict.
+    PASS  ir           4 of 4 items passed (VDD 8.19 mV, 1.17%; VSS 9.77 mV, 1.40%)
+    PASS  drc          3 of 3 items passed, 4896 s
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS ntw_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=0.020578 hold_slack_ns=0.001911 power_mw=492.45 clock_slew_ps=29.9
+             port_skew_ns=0.0191 clock_skew_ns=0.0341 placed_cells=52563
 
 The project's simulation checks on T11's netlists (``make check-sim``)::
 
