@@ -129,9 +129,9 @@ wrong figure.
      - 0.4% inside a slice and 1.6% at the top, with bumps at a 40 um pitch
        for each rail.
      - sign-off ir check: the slice drops 0.39% on both rails (runs S09 and
-       S11); the top, still open, drops 2.59% on VDD, at the south edge's row
-       of port and hold buffers in the south-west corner, and 2.07% on VSS, at
-       the slices' own nodes (run T08)
+       S11, S13); the top drops 1.17% on VDD and 1.40% on VSS (run T11),
+       with M6 straps at the slices' mid-heights and M7 every 5.4 um a
+       rail; it dropped 2.59% and 2.07% on the grid of run T08
    * - H-1
      - A bias-table word with an uncorrectable error arrives on a refill.
        Any bias taken for its 32 pages can be wrong, and a later flip
