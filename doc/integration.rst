@@ -15,8 +15,8 @@ Both levels have been routed from a clean build folder, merged to GDS and
 run through sign-off (runs S13 and T11). The slice is signed off (SIGNOFF
 PASS), and so is the top (SIGNOFF PASS, 29 checks passed). Open items that matter to integration: hold at the fast
 corner on the memory controllers' write readys into the slices (+1.9 ps by
-the top's own sign-off, and -3.0 ps by the project's flat timing on run
-T10). Views are those of these runs.
+the top's own sign-off, and -2.9 ps by the project's flat timing on run
+T11), and -2.3 ps of flat setup at the output ``cpl_tag[1]``. Views are those of these runs.
 
 Hand-off views
 ==============

@@ -49,5 +49,14 @@ The project's simulation checks on T11's netlists (``make check-sim``)::
     check-xprop: PASS, rtl 0 of 122 unknown; gate 0 of 122 unknown
     check-passthrough: PASS, rtl 3 cycles on all 560 bits; gate 3 cycles on all 560 bits
 
-Flat timing and ``check-layout`` were not run on S13 and T11; their last
-figures are T10's (*Runs*, run T10).
+Flat timing on the sign-off runs' netlists and parasitics (``make -f
+tools/checks_layout.mk flat-timing MODE=func|shift FLAT_FROM=signoff``, 4
+threads each)::
+
+    flat_timing func flat setup: FAIL; worst setup slack -2.3 ps, 1 failing endpoints (cpl_tag[1] from u_completion_merge)
+    flat_timing func flat hold: FAIL; worst hold slack -2.9 ps, total -4.6 ps, 3 failing endpoints (mc3/mc4_wr_ready to u_slice3/4 u_drain.u_queue.out_valid)
+    flat_timing shift flat setup: PASS; worst setup slack 72.0 ps
+    flat_timing shift flat hold: FAIL; worst hold slack -2.0 ps, total -2.5 ps, 2 failing endpoints
+
+The rest of ``check-layout`` (floorplan, sensor, clock report and the broken
+copies) was not run on S13 and T11.
