@@ -4,9 +4,14 @@
 # sign-off on one scan link of the pass-through, u_passthrough.west_q[208] to
 # west_q[45]/SI, where the flow read +2.4 ps: the flow's extraction leaves vias
 # out, sign-off's counts them. Here the top's own registers take 4 ps more hold
-# uncertainty, so that the ECO pads such links a little further; the slices'
-# clock pins, behind which the readys' window lies, keep sign-off's 10 ps.
+# uncertainty, so that the ECO pads such links a little further.
 # In the layout constraints instead (run T08's first try), the same setting
 # reached hold repair after the clock tree, which then put in 7,799 hold
 # buffers, and the routed top missed setup by 62 ps.
 set_clock_uncertainty -hold 14 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
+# The slices' clock pins take the same 4 ps since the slices' registers are
+# clocked with the top's (SLICE_CLOCK_LATER_PS in the flow). The write readys'
+# window, which lies behind those pins, then shows at the top the setup that
+# flat timing gives it, and flat timing read their hold 4.8 ps worse than the
+# top's own timing (run T11).
+set_clock_uncertainty -hold 14 [get_pins -filter "name == clk_core" -of_objects [get_cells -filter "ref_name == ntw_slice" *]]

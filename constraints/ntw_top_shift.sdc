@@ -59,3 +59,13 @@ set resets [get_ports {rst_core_n rst_ctrl_n rst_sens_n}]
 set_max_delay -ignore_clock_latency -from $resets 943.4
 # No hold check on the raw resets, for the same reason.
 set_false_path -hold -from $resets
+# The slices' reset pins. The top's timing sees a slice through its timing view, whose setup arc
+# at rst_core_n counts the slice's clock insertion (-232 ps at the slow corner), which
+# -ignore_clock_latency leaves out at the top: the bound above then let the top's wire to a slice
+# take about 1.2 ns, and repair buffered it for slew alone. Flat timing, which reads the slice's
+# own path of about 80 ps behind the pin, read 1,020 ps from rst_core_n to slice 3's synchronizer
+# (the first top build after run T11). Here the top's part is bounded to half a core period plus
+# the view's arc, about 700 ps at the slow corner, so that the whole keeps the bound above. Flat
+# timing, where the slice's pin is hierarchical and ends no path, keeps the bound above alone.
+set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name == ntw_slice" *] -filter "name == rst_core_n"] 471.7

@@ -95,6 +95,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # About 21 ps at the slow corner into a slice's clock pin
 export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
+# Flat timing on the routed top read the slices' registers clocked 18.1 ps
+# before the top's own at the slow corner with no target beyond the latest pin
+# (run T11), and 12.7 ps after them with a target 18 ps later (the first top
+# build after T11, on the router's parasitics). Between the two, 8 ps.
+export SLICE_CLOCK_LATER_PS = 8
 # About 10 ps at the fast corner each, three ahead of each register input that
 # crosses the sensor clock, for shift-mode hold
 export SYNC_PAD_BUFFER = BUFx2_ASAP7_75t_R

@@ -7,7 +7,19 @@
 # (run T06). That came off the memory controllers' readys into the slices, which
 # missed by up to 14 ps. Each slice's clock pin gets a buffer of its own, and
 # the slices whose pins the clock still reaches early get more, up to five,
-# until every pin lies within SLICE_CLOCK_LEVEL_PS of the latest at the slow corner.
+# until every pin lies within SLICE_CLOCK_LEVEL_PS of a target at the slow corner.
+#
+# The target lies SLICE_CLOCK_LATER_PS after the latest pin. With one buffer a
+# pin, the slices' registers were clocked 18.1 ps (slow corner) and 7.0 ps (fast)
+# before the top's own (run T11, flat timing). The top's own timing counts its
+# port budgets from the mean arrival at its own registers, since it sees the
+# slices through their timing views, while flat timing counts them from the mean
+# over every register, most of them in the slices. The two then split the write
+# readys' window differently: the top's read +1.9 ps of hold where flat timing
+# read -2.9 ps, and the top's output cpl_tag[1] missed setup by 2.3 ps flat
+# where the top's own worst setup was +20.6 ps. Clocking the slices' registers with the top's makes both count
+# from the same point, so that the top's repair sees the misses that flat
+# timing sees.
 proc rising_arrival {pin_name} {
     if {[catch {with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}} message]} {
         utl::error FLW 935 "post_cts.tcl: report_arrival at $pin_name: $message"
@@ -48,15 +60,16 @@ foreach pin_name $slice_pins {
     lappend arrivals [rising_arrival $pin_name]
 }
 set latest [tcl::mathfunc::max {*}$arrivals]
+set target [expr {$latest + $::env(SLICE_CLOCK_LATER_PS)}]
 foreach pin_name $slice_pins {
     set added 1
-    while {$latest - [rising_arrival $pin_name] > $::env(SLICE_CLOCK_LEVEL_PS) && $added < 5} {
+    while {$target - [rising_arrival $pin_name] > $::env(SLICE_CLOCK_LEVEL_PS) && $added < 5} {
         delay_clock_pin $pin_name
         estimate_parasitics -placement
         incr added
     }
     utl::info FLW 932 "post_cts.tcl: $pin_name behind $added $::env(SLICE_CLOCK_BUFFER),\
-        arrival [format %.1f [rising_arrival $pin_name]] ps, latest before [format %.1f $latest] ps"
+        arrival [format %.1f [rising_arrival $pin_name]] ps, target [format %.1f $target] ps"
 }
 
 # Crossings of the sensor clock
