@@ -12,11 +12,14 @@ Status
 ======
 
 Both levels have been routed from a clean build folder, merged to GDS and
-run through sign-off (runs S13 and T11). The slice is signed off (SIGNOFF
-PASS), and so is the top (SIGNOFF PASS, 29 checks passed). Open items that matter to integration: hold at the fast
-corner on the memory controllers' write readys into the slices (+1.9 ps by
-the top's own sign-off, and -2.9 ps by the project's flat timing on run
-T11), and -2.3 ps of flat setup at the output ``cpl_tag[1]``. Views are those of these runs.
+run through sign-off (runs S14 and T12). The slice is signed off (SIGNOFF
+PASS, 27 checks passed), and so is the top (SIGNOFF PASS, 29 checks
+passed). The project's flat timing across both levels, on sign-off's
+netlists and parasitics, passes in both modes with +0.3 ps of setup and
++3.3 ps of hold at worst. Open items that matter to integration: the
+narrow hold window on the memory controllers' write readys into the slices
+(+1.1 ps by the top's own sign-off, +3.3 ps flat), and setup at the ingress
+data inputs (+0.3 ps flat). Views are those of these runs.
 
 Hand-off views
 ==============

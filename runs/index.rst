@@ -260,3 +260,23 @@ A dash means the stage does not give the figure.
      - -
      - 0 (sign-off routing)
      - 6.48 um channels
+   * - `S14 <s14_t12_levels.rst>`__
+     - 742a31f
+     - slice
+     - GDS from a clean build folder, as S13; whole sign-off: SIGNOFF PASS
+     - +16.1 (sign-off)
+     - 0
+     - +8.9
+     - -
+     - 0
+     - 51.2% of the rows
+   * - `T12 <s14_t12_levels.rst>`__
+     - 742a31f
+     - top
+     - slices clocked with the top, reset wire bounded; whole sign-off: SIGNOFF PASS; flat timing passes
+     - +11.9 (sign-off)
+     - 0
+     - +1.0
+     - -
+     - 0 (sign-off routing)
+     - 6.48 um channels
