@@ -32,3 +32,11 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# Outline fixed at RTL freeze: the slice at 52% utilization. Run S14 holds
+# 6,257.6 um2 of cells and 2,340.8 um2 of SRAM (8,598.4 um2), which at 52%
+# needs 16,535 um2 of rows; with the two empty rows at the north and south
+# edges the outline comes to about 16,700 um2 (for example 145.8 x 114.48 um).
+[[goal]]
+figure = "die_area_um2"
+max = 16700

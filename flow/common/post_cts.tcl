@@ -1,4 +1,6 @@
-# SRAM clock pins back onto the tree, constraints on the built tree, timing repair
+# Scan chains by clock leaf, SRAM clock pins back onto the tree, constraints on the built tree, timing repair
+
+source $::env(PROJECT_ROOT)/flow/common/scan_leaf_order.tcl
 
 # SRAM clock pins
 # Each SRAM gets a leaf buffer of its own beside its clock pins, driven from the

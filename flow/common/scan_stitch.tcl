@@ -224,10 +224,42 @@ if {[llength $minor_flops]} {
 
 set by_edge [lsort -integer -index 1 [lmap flop $main_flops {list $flop [lindex [centre $flop] $along]}]]
 set total [llength $by_edge]
+
+# Stripe sizes
+# Shift time follows the longest chain, so the chain that takes the other
+# domains' flops gets that many fewer of the main domain's. It is the chain whose
+# stripe, cut evenly, holds the middle of those flops.
+set minor_chain -1
+if {[llength $minor_order]} {
+    set minor_chain [expr {$chain_count - 1}]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        if {$minor_place <= [lindex [lindex $by_edge $last] 1]} {
+            set minor_chain $chain
+            break
+        }
+    }
+}
+set grand [expr {$total + [llength $minor_order]}]
+set stripe_first {}
+set first 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend stripe_first $first
+    set size [expr {($chain + 1) * $grand / $chain_count - $chain * $grand / $chain_count}]
+    if {$chain == $minor_chain} {
+        set size [expr {$size - [llength $minor_order]}]
+    }
+    if {$size < 2} {
+        utl::error FLW 948 "scan_stitch.tcl: chain $chain would hold $size flops of the main domain"
+    }
+    incr first $size
+}
+lappend stripe_first $total
+
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set first [lindex $stripe_first $chain]
+    set last [expr {[lindex $stripe_first [expr {$chain + 1}]] - 1}]
     set stripe [lmap entry [lrange $by_edge $first $last] {lindex $entry 0}]
 
     # The tenth of the stripe nearest the pin edge is shared between the chain's
@@ -254,10 +286,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         [lmap flop [concat [lrange $rest $half end] $end_flops] {list $flop [expr {$away_sign * [lindex [centre $flop] $away]}]}]]
     set order [lmap entry [concat $outward $inward] {lindex $entry 0}]
 
-    set stripe_end [lindex [lindex $by_edge $last] 1]
-    if {[llength $minor_order] && ($minor_place <= $stripe_end || $chain == $chain_count - 1)} {
+    if {$chain == $minor_chain} {
         set order [concat [lrange $order 0 end-1] $minor_order [lrange $order end end]]
-        set minor_order {}
     }
 
     # Falling-edge flops shift first, so that no rising-edge flop passes a bit on

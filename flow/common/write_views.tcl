@@ -29,7 +29,12 @@ if {$::env(VIEW_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
+# Shapes grow by the default bloat factor of 10 until they merge, and with the
+# ingress pins 0.249 um apart on the 145.584 um slice the grown shapes closed
+# over every pin row: the top's wires into the M5 pins then shorted with the
+# obstruction (325 violations left after detailed routing). Shapes within 1 um
+# of the edges keep their own outline, and the inside is closed.
 if {$corner eq "slow"} {
-    write_abstract_lef $out_dir/ntw_slice.lef
+    write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $out_dir/ntw_slice.lef
 }
 write_timing_model -library_name ntw_slice_$corner $out_dir/ntw_slice_$corner.lib

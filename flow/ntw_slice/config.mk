@@ -42,14 +42,15 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/ntw_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
 
 # Floorplan
-# Outline on the site grid of 0.054 by 0.27 um. The first placed slice set it
-# to 145.8 x 115.02 um (59.5% in the first estimate of 129.6 x 102.6 um), and
-# the first routed slice filled 52.7% of that, so it is 3.24 um wider now.
-export DIE_AREA  = 0 0 149.04 115.02
+# Outline on the site grid of 0.054 by 0.27 um and on the macro grid of 0.432 by
+# 2.16 um. Run S14 held 8,598 um2 of cells and SRAMs, which at 52% of the rows
+# needs 16,535 um2; with two empty rows at the north and south edges that is
+# 145.584 x 114.48 um (337 by 53 steps of the macro grid), aspect 1.272.
+export DIE_AREA  = 0 0 145.584 114.48
 # The rows stop two rows short of the north and south edges. The M5 straps end
 # 0.288 um short of those edges, clear of the pins there, and the rails of rows
 # at the edge were then joined to no strap (20.4% drop on VSS, run S06).
-export CORE_AREA = 0 0.54 149.04 114.48
+export CORE_AREA = 0 0.54 145.584 113.94
 export SLICE_ASPECT_LIMIT = 1.3
 
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/ntw_slice/pins.tcl

@@ -68,12 +68,16 @@ proc size_of {master_name} {
     list [microns [$master getWidth]] [microns [$master getHeight]]
 }
 
-# A pair of macros whose pin edges (left in R0) face each other across a channel
-proc place_pair {names master_name centre_x y} {
+# A pair of macros whose pin edges (left in R0) face each other across a channel.
+# Both origins go on a grid of grid_x, which must be a multiple of the common grid.
+proc place_pair {names master_name centre_x y {grid_x 0}} {
+    if {$grid_x == 0} {
+        set grid_x $::slice_grid_x
+    }
     lassign [size_of $master_name] macro_width macro_height
     set channel [channel_width $master_name]
-    set x0 [snap [expr {$centre_x - $macro_width - $channel / 2}] $::slice_grid_x]
-    set x1 [expr {ceil(($x0 + $macro_width + $channel) / $::slice_grid_x) * $::slice_grid_x}]
+    set x0 [snap [expr {$centre_x - $macro_width - $channel / 2}] $grid_x]
+    set x1 [expr {$x0 + ceil(($macro_width + $channel) / $grid_x) * $grid_x}]
     set y [snap $y $::slice_grid_y]
     place_macro -macro_name [lindex $names 0] -location [list $x0 $y] -orientation MY -exact
     place_macro -macro_name [lindex $names 1] -location [list $x1 $y] -orientation R0 -exact
@@ -92,12 +96,16 @@ set bias_channel [place_pair $bias_ways fakeram_256x64 \
 # Write buffer
 # Macros 0 and 1 pair up west and 2 and 3 east, so each bank sits under its own
 # quarter of the memory port, with the drain logic in the channels and below the row.
+# The four origins share one phase of the 2.16 um strap pitch (pdn.tcl), so that
+# a strap of each rail can run over the middle of every register file, where
+# the drop analysis feeds its supply bars.
 set outer_band 10.8
+set strap_pitch 2.16
 set line_channels {}
 lappend line_channels [place_pair [lrange $line_banks 0 1] fakeregfile_64x64 \
-    [expr {$core_x0 + $width / 4}] [expr {$core_y0 + $outer_band}]]
+    [expr {$core_x0 + $width / 4}] [expr {$core_y0 + $outer_band}] $strap_pitch]
 lappend line_channels [place_pair [lrange $line_banks 2 3] fakeregfile_64x64 \
-    [expr {$core_x0 + 3 * $width / 4}] [expr {$core_y0 + $outer_band}]]
+    [expr {$core_x0 + 3 * $width / 4}] [expr {$core_y0 + $outer_band}] $strap_pitch]
 
 # Halos
 # The rows are cut by the same margins in the tap cell step.
