@@ -96,6 +96,16 @@ set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max [expr {0.50 * $core_period}] $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
 
+# The slices' chains pass from scan_slice_in straight to each slice's scan_in
+# pins, which reach only the scan inputs of the chains' first flops. With
+# scan_en at 0 no flop takes them, but the slice's timing view has no modes, so
+# functional mode would time a path that cannot occur. One slice chain begins on
+# a register behind 125 ps of hold buffers and missed by 100 ps at the core
+# clock on the first top built on slice run S15. Shift mode times these paths at
+# the scan clock, and flat timing checks that no path from these ports is timed
+# in functional mode, where it reads both netlists with scan_en at 0.
+set_false_path -from [get_ports scan_slice_in*]
+
 # Resets
 # Each raw reset reaches only reset synchronizers (three at the top, one in each slice), which take
 # assertion and release on their own clock. We bound the wires to one core period instead of timing them.

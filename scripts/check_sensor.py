@@ -11,7 +11,7 @@ from check_floorplan import flow_settings
 from lefdef import LayoutError, Def, covers, grow, overlaps, placed_box, read_lef, touches, transform_rect
 
 SENSOR_MASTER = "thermal_sensor"
-PLAN_CENTRE = (401.8, 155.52)
+PLAN_CENTRE = (393.2, 154.98)
 KEEPOUT = 10.0
 BLOCKED_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 BLOCKED_CUTS = ("V1", "V2", "V3", "V4", "V5", "V6")

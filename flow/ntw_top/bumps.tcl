@@ -4,8 +4,8 @@
 # sensor's centre fall on the sensor, and those two carry VDDA and VSSA instead.
 
 set ::bump_pitch 40.0
-set ::bump_extent {648.0 311.04}
-set ::bump_sensor_centre {401.8 155.52}
+set ::bump_extent {634.176 309.96}
+set ::bump_sensor_centre {393.2 154.98}
 set ::bump_sensor_size 30.0
 
 # VDD and VSS sites 10 um either side of the sensor's centre, inside its body

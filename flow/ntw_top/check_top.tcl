@@ -61,12 +61,12 @@ proc grow {box amount} {
 }
 
 # Plan
-set plan_die {648.0 311.04}
+set plan_die {634.176 309.96}
 set plan_slice_x0 16.2
-set plan_slice_step 155.52
+set plan_slice_step 152.064
 set plan_south_y 5.4
-set plan_north_y 190.62
-set plan_sensor_centre {401.8 155.52}
+set plan_north_y 190.08
+set plan_sensor_centre {393.2 154.98}
 set plan_keepout 10.0
 set plan_blocked_layers {M1 M2 M3 M4 M5 M6 M7}
 # The routing blockage may leave a band this wide at the sensor's edges for pin access.

@@ -43,15 +43,17 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/ntw_top_layout.sdc
 export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/ntw_top.v
 
 # Floorplan
-export DIE_AREA = 0 0 648.0 311.04
-export CORE_AREA = 0 0 648.0 311.04
+export DIE_AREA = 0 0 634.176 309.96
+export CORE_AREA = 0 0 634.176 309.96
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 # The slices' side edges carry no pins, so the rows in the channels come close.
 export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(TOP_FLOW_DIR)/port_regions.tcl
+# The spine's M5 straps stop short of the slices' inner edges, then the port register regions
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
+export STRAP_EDGE_CLEARANCE = 0.54
 
 # Scan
 # Four chains of the top's own flops; the slices' chains pass through the
@@ -81,9 +83,14 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Repair margins
-# Hold inside a block reads a few ps worse in flat timing than alone.
+# Flat timing read the top's own hold 2.2 ps better than the top's sign-off did
+# (run T12), so the top needs no margin for the slices' views. At 15 ps, inputs
+# whose register is clocked after the ports' reference took delay cells that
+# cost three times their fast-corner delay at the slow corner: ing_data[107]
+# carried 120 ps of them and kept 0.3 ps of setup flat (run T12). The 5 ps left
+# cover the difference between the flow's and sign-off's extraction.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # Clock tree
 # The tree balances the slices' clock pins against the insertion delay that
@@ -97,9 +104,22 @@ export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
 # Flat timing on the routed top read the slices' registers clocked 18.1 ps
 # before the top's own at the slow corner with no target beyond the latest pin
-# (run T11), and 12.7 ps after them with a target 18 ps later (the first top
-# build after T11, on the router's parasitics). Between the two, 8 ps.
-export SLICE_CLOCK_LATER_PS = 8
+# (run T11), and 9.5 ps after them with a target 8 ps later, the pins then lying
+# up to 8 ps short of the target (run T12). The last buffer of each pin now
+# takes the size that brings it nearest the target.
+export SLICE_CLOCK_LATER_PS = 0
+export SLICE_CLOCK_FINE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+    BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The control clock's divider moves up the core tree and gets buffers of about
+# 15 ps each until the control registers' mean clock lies within 10 ps of the
+# core registers' at the slow corner.
+export CTRL_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export CTRL_CLOCK_LEVEL_PS = 10
+export CTRL_CLOCK_MAX_BUFFERS = 24
+# The divider's data loads then get buffers of about 12 ps at the fast corner until
+# their hold slack there is 15 ps.
+export CTRL_DATA_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export CTRL_DATA_HOLD_PS = 15
 # About 10 ps at the fast corner each, three ahead of each register input that
 # crosses the sensor clock, for shift-mode hold
 export SYNC_PAD_BUFFER = BUFx2_ASAP7_75t_R

@@ -135,16 +135,19 @@ foreach box $slice_boxes {
 set edge_margin 0.5
 
 # West and east edges
-# The pass-through bus runs along the south edge of the die, so its pins face
-# the south row, beside its outer register stages. Every other west and east port lies within the spine's height, on
-# alternate M4 and M6 tracks: spread over the whole edge, these ports funnelled
-# into the spine through the 16.2 um margin beside the slices, and global
-# routing overflowed there on 914 of 981 congested gcells.
-spread [ports_matching {pt_in_*}] west {M4 M6} $edge_margin [expr {$spine_low - $edge_margin}]
+# Every west and east port other than the pass-through lies within the spine's
+# height, on alternate M4 and M6 tracks: spread over the whole edge, these ports
+# funnelled into the spine through the 16.2 um margin beside the slices, and
+# global routing overflowed there on 914 of 981 congested gcells. The spine's
+# span of the west edge then holds 680 pins, so the pass-through pins take the
+# 60 um just below it on both edges, beside the outer register stages, which
+# stand in the band along the spine's south edge (port_regions.tcl).
+set pass_span 60.0
+spread [ports_matching {pt_in_*}] west {M4 M6} [expr {$spine_low - $pass_span}] [expr {$spine_low - $edge_margin}]
 set west_ports [concat [ports_matching {clk_* rst_* test_mode scan_en scan_in* scan_out* ing_*}] \
     [ports_matching {cpl_* ctl_*}]]
 spread $west_ports west {M4 M6} [expr {$spine_low + $edge_margin}] [expr {$spine_high - $edge_margin}]
-spread [ports_matching {pt_out_*}] east {M4 M6} $edge_margin [expr {$spine_low - $edge_margin}]
+spread [ports_matching {pt_out_*}] east {M4 M6} [expr {$spine_low - $pass_span}] [expr {$spine_low - $edge_margin}]
 spread [ports_matching {drd_* inv_*}] east {M4 M6} [expr {$spine_low + $edge_margin}] [expr {$spine_high - $edge_margin}]
 
 # Memory controller and slice scan ports

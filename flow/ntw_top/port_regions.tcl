@@ -1,4 +1,4 @@
-# Port register regions, after the scan flops have replaced the plain ones
+# Port register regions, after the scan flops have replaced the plain ones (sourced by post_pdn.tcl)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,21 +22,26 @@ foreach inst [$block getInsts] {
 set spine_y0 [expr {$south_margin + $slice_height}]
 set spine_y1 [expr {$spine_y0 + $spine_height}]
 
-# The pass-through bus runs over the south row. Its outer stages stay in the
-# west and east margins beside that row, and its centre stage in the channel
-# between slices 1 and 2, so that the repeaters between them find rows in the
-# channels. With the centre stage in the spine, the bus and its repeaters
-# squeezed through the 20 um of spine below the sensor, where 430 of 1,036
-# congested gcells lay, and in the south margin they met the memory-port wires
-# and buffers (5,400 congested gcells). Without regions the placer pulled the east
-# stage 168 um into the spine, and its path to the east pins missed by 199 ps.
+# Pass-through stages
+# The three stages of the pass-through bus stand on the spine, each in a band along
+# the spine's south edge: the first at its west end, the centre one just west of
+# the sensor's keep-out, and the last at its east end. Between the stages the
+# router may take the bus over the inner part of the south row on M6, since the
+# spine above the band carries the ingress buses. Each region is 108 um wide and
+# 7.56 um high, of which the rows take 5.4 um (20 rows) above the 2.16 um that rows
+# keep from the slices, so the 560 scan flops of a stage (204 um2) fill about 35%
+# of its rows, and its 1,120 wires cross the spine's south edge over 108 um of
+# vertical tracks: over 54 um, the centre stage had about 870 usable tracks for
+# them, mostly M7 over the slices.
+# Without regions the placer pulled the east stage 168 um into the spine, and its
+# path to the east pins missed by 199 ps (run T02).
 # The regions are made here, after the scan flops have replaced the plain ones,
 # because a replaced flop leaves its group.
 #
-# The other port registers have no region. Their ports leave them 60% of the
-# cycle, and held to the margin, or to 21.6 um beyond it, they piled up against
-# the region's inner edge, where most of the congested gcells lay (560 of 904,
-# then 590 of 1,459).
+# The port registers other than the ingress port's have no region. Their ports
+# leave them at least half of the cycle, and held to the margin, or to 21.6 um
+# beyond it, they piled up against the region's inner edge, where most of the
+# congested gcells lay (560 of 904, then 590 of 1,459).
 proc fence_registers {block name box patterns} {
     set dbu [$block getDbUnitsPerMicron]
     set region [odb::dbRegion_create $block $name]
@@ -59,39 +64,95 @@ proc fence_registers {block name box patterns} {
     utl::info FLW 5 "region $name holds $count instances"
 }
 
-fence_registers $block west_pass [list 0 0 $west_margin $spine_y0] {
+set stage_band 7.56
+set stage_width 108.0
+set band_y1 [expr {$spine_y0 + $stage_band}]
+
+# Sensor keep-out: the placement blockage that floorplan.tcl made around the sensor
+set keepout_x0 {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "thermal_sensor"} {
+        continue
+    }
+    set sensor_box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box xMin] <= [$sensor_box xMin] && [$box xMax] >= [$sensor_box xMax]
+            && [$box yMin] <= [$sensor_box yMin] && [$box yMax] >= [$sensor_box yMax]} {
+            set keepout_x0 [expr {[$box xMin] / double($dbu)}]
+        }
+    }
+}
+if {$keepout_x0 eq {}} {
+    utl::error FLW 7 "no placement blockage around the sensor"
+}
+
+fence_registers $block west_pass [list 0 $spine_y0 $stage_width $band_y1] {
     u_passthrough.west_q*
 }
+fence_registers $block pass_centre \
+    [list [expr {$keepout_x0 - 1.0 - $stage_width}] $spine_y0 [expr {$keepout_x0 - 1.0}] $band_y1] {
+    u_passthrough.centre_q*
+}
 fence_registers $block east_pass \
-    [list [expr {$die_width - $east_margin}] 0 $die_width $spine_y0] {
+    [list [expr {$die_width - $stage_width}] $spine_y0 $die_width $band_y1] {
     u_passthrough.out_data*
 }
 
-# Centre stage in the channel nearest the middle of the die in the south row
-set channel_box {}
-set best 1e9
-set south_edges {}
+# Ingress port and fan-out registers
+# Left free, the west port register stood 150 to 247 um from its pins and both
+# column-pair fan-out registers about 250 um from the west edge (first top on
+# slice run S19): the ingress data then spent 449 ps between its pin and the
+# port register, 159 ps of it in hold delay cells, and missed setup by
+# 31.6 ps, and the fan-out to slice 7 missed too. The port register is held
+# within 64.8 um of the west edge, and each fan-out register within 32.4 um of
+# the channel between its two columns, where the plan puts it, over the
+# spine's height above the pass-through band. At about 650 um2 of flops and
+# their input muxes, a region is a fifth full.
+proc fence_pair {block name box pair} {
+    set widths {data 512 line 37 tag 16}
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^u_ingress\.pair_(data|line|tag)\\?\[(\d+)\\?\]} [$inst getName] -> field index]} {
+            continue
+        }
+        if {$index / [dict get $widths $field] == $pair} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count != 565} {
+        utl::error FLW 8 "region $name holds $count fan-out registers, 565 expected"
+    }
+    utl::info FLW 5 "region $name holds $count instances"
+}
+
+set fan_width 64.8
+fence_registers $block ingress_port [list 0 $band_y1 $fan_width $spine_y1] {
+    u_ingress.u_port.*
+}
+set slice_columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ntw_slice"} {
         set box [$inst getBBox]
         if {[$box yMax] / double($dbu) <= $spine_y0 + 0.01} {
-            lappend south_edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+            lappend slice_columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
         }
     }
 }
-set south_edges [lsort -real -index 0 $south_edges]
-for {set k 1} {$k < [llength $south_edges]} {incr k} {
-    set x0 [lindex $south_edges [expr {$k - 1}] 1]
-    set x1 [lindex $south_edges $k 0]
-    set distance [expr {abs(($x0 + $x1) / 2.0 - $die_width / 2.0)}]
-    if {$distance < $best} {
-        set best $distance
-        set channel_box [list $x0 $south_margin $x1 $spine_y0]
-    }
+set slice_columns [lsort -real -index 0 $slice_columns]
+if {[llength $slice_columns] != 4} {
+    utl::error FLW 9 "[llength $slice_columns] slices in the south row, 4 expected"
 }
-if {$channel_box eq {}} {
-    utl::error FLW 7 "no channel between the south row's slices"
-}
-fence_registers $block pass_centre $channel_box {
-    u_passthrough.centre_q*
+foreach pair {0 1} {
+    set west [lindex $slice_columns [expr {2 * $pair}] 1]
+    set east [lindex $slice_columns [expr {2 * $pair + 1}] 0]
+    set middle [expr {($west + $east) / 2.0}]
+    fence_pair $block ingress_pair_$pair \
+        [list [expr {$middle - $fan_width / 2.0}] $band_y1 [expr {$middle + $fan_width / 2.0}] $spine_y1] $pair
 }

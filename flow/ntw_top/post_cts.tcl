@@ -1,4 +1,7 @@
-# Slice clock delay, synchronizer pads, then the common steps after the tree
+# Scan chains by clock leaf, slice clock delay, control clock source, synchronizer pads,
+# then the common steps after the tree
+
+source $::env(PROJECT_ROOT)/flow/common/scan_leaf_order.tcl
 
 # Slice clock pins
 # The tree builder balances each slice's clock pin against the insertion delay in
@@ -68,8 +71,239 @@ foreach pin_name $slice_pins {
         estimate_parasitics -placement
         incr added
     }
-    utl::info FLW 932 "post_cts.tcl: $pin_name behind $added $::env(SLICE_CLOCK_BUFFER),\
+
+    # Finer step
+    # One buffer moves a pin by about 16 ps, so the last buffer takes the size
+    # that brings the pin nearest the target (2 to 5 ps apart from size to size).
+    set last_buffer [[[[ord::get_db_block] findITerm $pin_name] getNet] getFirstOutput]
+    set last_inst [get_cells [[$last_buffer getInst] getName]]
+    set best_master [get_name [get_lib_cells -of_objects $last_inst]]
+    set best_gap [expr {abs($target - [rising_arrival $pin_name])}]
+    foreach master $::env(SLICE_CLOCK_FINE_BUFFERS) {
+        replace_cell $last_inst $master
+        estimate_parasitics -placement
+        set gap [expr {abs($target - [rising_arrival $pin_name])}]
+        if {$gap < $best_gap} {
+            set best_gap $gap
+            set best_master $master
+        }
+    }
+    replace_cell $last_inst $best_master
+    estimate_parasitics -placement
+    utl::info FLW 932 "post_cts.tcl: $pin_name behind $added buffers, the last $best_master,\
         arrival [format %.1f [rising_arrival $pin_name]] ps, target [format %.1f $target] ps"
+}
+
+# Control clock source
+# The control clock's tree starts behind the divider and its test mux, which the
+# core tree reached at a leaf, so the control registers were clocked 370 ps after
+# the core registers at the slow corner (1,212 against 813 to 842 ps, run T12),
+# and every path between the two domains gave up that much of a shared edge. The
+# divider's clock pin and the mux's core-clock input (shift mode) move to the
+# core tree's net whose arrival lies that much earlier, and then get buffers
+# until the control registers' mean lies within CTRL_CLOCK_LEVEL_PS of the core
+# registers'.
+proc clock_arrival_at {pin_name clock_name} {
+    if {[catch {with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}}]} {
+        return {}
+    }
+    if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+        return {}
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc mean_register_arrival {clock_name} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+            continue
+        }
+        set arrival [clock_arrival_at [get_full_name $pin] $clock_name]
+        if {$arrival ne {}} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 951 "post_cts.tcl: no register of $clock_name with a rising arrival"
+    }
+    expr {$sum / $count}
+}
+
+set block [ord::get_db_block]
+set divider [get_cells -quiet {u_clock_reset.divider*}]
+set ctrl_mux [get_cells -quiet {u_clock_reset.u_ctrl_clock_mux.u_cell}]
+if {[llength $divider] != 1 || [llength $ctrl_mux] != 1} {
+    utl::error FLW 952 "post_cts.tcl: the control clock divider or its mux is not found"
+}
+set divider_clock "[get_full_name $divider]/CLK"
+set mux_core_input "[get_full_name $ctrl_mux]/A1"
+set core_mean [mean_register_arrival clk_core]
+set ctrl_mean [mean_register_arrival clk_ctrl]
+set divider_arrival [clock_arrival_at $divider_clock clk_core]
+if {$divider_arrival eq {}} {
+    utl::error FLW 953 "post_cts.tcl: no rising clk_core arrival at $divider_clock"
+}
+set wanted [expr {$divider_arrival - ($ctrl_mean - $core_mean)}]
+utl::info FLW 954 "post_cts.tcl: clk_core registers at [format %.1f $core_mean] ps, clk_ctrl registers at\
+    [format %.1f $ctrl_mean] ps, divider clock at [format %.1f $divider_arrival] ps; source wanted at [format %.1f $wanted] ps"
+
+# Buffers of the core tree near the divider that are not later than wanted, latest
+# first. A far one would add an unbuffered wire: hung on a slice's clock buffer
+# 400 um away, the control registers were clocked 176 ps later than before, not
+# earlier. The wire and load of the moved pins add their own delay (21 ps on one
+# build), so the next earlier buffer is tried while the control registers still
+# come more than CTRL_CLOCK_LEVEL_PS after the core registers.
+lassign [[$block findITerm $divider_clock] getAvgXY] found divider_x divider_y
+set dbu [$block getDbUnitsPerMicron]
+set candidates {}
+foreach reach {40 80 160} {
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$output getAvgXY] found x y
+        if {hypot($x - $divider_x, $y - $divider_y) / $dbu > $reach} {
+            continue
+        }
+        set arrival [clock_arrival_at "[$inst getName]/[[$output getMTerm] getName]" clk_core]
+        if {$arrival ne {} && $arrival <= $wanted} {
+            lappend candidates [list [$output getNet] $arrival]
+        }
+    }
+    if {[llength $candidates]} {
+        break
+    }
+}
+if {![llength $candidates]} {
+    utl::error FLW 955 "post_cts.tcl: no core tree buffer within 160 um of the divider arrives by [format %.1f $wanted] ps"
+}
+foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 5] {
+    lassign $candidate source_net source_arrival
+    foreach pin_name [list $divider_clock $mux_core_input] {
+        set iterm [$block findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $source_net
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set ctrl_mean [mean_register_arrival clk_ctrl]
+    utl::info FLW 960 "post_cts.tcl: divider and test mux on [$source_net getName]\
+        ([format %.1f $source_arrival] ps): clk_ctrl registers at [format %.1f $ctrl_mean] ps"
+    if {$ctrl_mean - $core_mean <= $::env(CTRL_CLOCK_LEVEL_PS)} {
+        break
+    }
+}
+set added 0
+while {$core_mean - $ctrl_mean > $::env(CTRL_CLOCK_LEVEL_PS) && $added < $::env(CTRL_CLOCK_MAX_BUFFERS)} {
+    set iterm [$block findITerm $divider_clock]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $::env(CTRL_CLOCK_BUFFER) -load_pins [get_pins [list $divider_clock $mux_core_input]] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name ctrl_clock_delay -net_name ctrl_clock_delay
+    [[$block findITerm $divider_clock] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    set ctrl_mean [mean_register_arrival clk_ctrl]
+    incr added
+}
+# Shift mode
+# In shift mode the mux passes its core-clock input, which misses the divider's
+# clock to output and its inverter, so the control registers came about 40 ps
+# before the core registers there, and the control port's outputs missed hold
+# by 44 ps in shift mode (first top on slice run S16). That input gets buffers
+# until it lags the divided clock's input by no more than 5 ps.
+set mux_divided_input "[get_full_name $ctrl_mux]/B1"
+set divided_arrival [clock_arrival_at $mux_divided_input clk_core]
+if {$divided_arrival eq {}} {
+    utl::error FLW 961 "post_cts.tcl: no rising clk_core arrival at $mux_divided_input"
+}
+set shift_added 0
+while {[clock_arrival_at $mux_core_input clk_core] < $divided_arrival - 5.0 && $shift_added < $::env(CTRL_CLOCK_MAX_BUFFERS)} {
+    lassign [[$block findITerm $mux_core_input] getAvgXY] found pin_x pin_y
+    insert_buffer -buffer_cell $::env(CTRL_CLOCK_BUFFER) -load_pins [get_pins $mux_core_input] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name ctrl_shift_delay -net_name ctrl_shift_delay
+    [[$block findITerm $mux_core_input] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    incr shift_added
+}
+utl::info FLW 962 "post_cts.tcl: the control mux's core input behind $shift_added more $::env(CTRL_CLOCK_BUFFER),\
+    [format %.1f [clock_arrival_at $mux_core_input clk_core]] ps against [format %.1f $divided_arrival] ps at its divided input"
+utl::info FLW 956 "post_cts.tcl: divider and test mux on [$source_net getName] ([format %.1f $source_arrival] ps)\
+    behind $added $::env(CTRL_CLOCK_BUFFER); clk_ctrl registers at [format %.1f $ctrl_mean] ps,\
+    clk_core registers at [format %.1f $core_mean] ps"
+
+# Divider outputs other than the clock
+# The divider now takes its clock about as much earlier as the control tree is
+# deep, and its output also reaches core registers as data: ctl_phase and the
+# next flop of its scan chain, which missed hold by 196 ps at the fast corner
+# once the divider had moved. Each such load gets a chain of buffers, which
+# repair may not remove, until its hold slack at the fast corner is
+# CTRL_DATA_HOLD_PS. The loads that stay are the clock mux, the inverter
+# towards it and the divider's own next-state logic.
+proc min_slack_through {pin_name} {
+    with_output_to_variable text {report_checks -path_delay min -scene fast -through [get_pins $pin_name] -digits 3}
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+        utl::error FLW 957 "post_cts.tcl: no hold path through $pin_name"
+    }
+    return $slack
+}
+set divider_name [get_full_name $divider]
+set mux_name [get_full_name $ctrl_mux]
+set data_loads [dict create]
+set nets [list [get_nets -of_objects [get_pins "$divider_name/QN"]]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        set cell_name [get_full_name $cell]
+        if {$cell_name eq $mux_name} {
+            continue
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        set toward_mux 0
+        set own_state 0
+        foreach output $outputs {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set load_cell [get_full_name [get_cells -of_objects $load]]
+                if {$load_cell eq $mux_name} {
+                    set toward_mux 1
+                }
+                if {$load_cell eq $divider_name} {
+                    set own_state 1
+                }
+            }
+        }
+        if {$toward_mux && [regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
+            lappend nets [get_nets -of_objects [lindex $outputs 0]]
+        } elseif {!$own_state} {
+            dict lappend data_loads [get_full_name $net] [get_full_name $pin]
+        }
+    }
+}
+if {![dict size $data_loads]} {
+    utl::error FLW 958 "post_cts.tcl: the divider drives no data load but itself"
+}
+dict for {net_name load_names} $data_loads {
+    set added 0
+    while {[tcl::mathfunc::min {*}[lmap load $load_names {min_slack_through $load}]] < $::env(CTRL_DATA_HOLD_PS)
+           && $added < 40} {
+        insert_buffer -buffer_cell $::env(CTRL_DATA_DELAY_BUFFER) -load_pins [get_pins $load_names] \
+            -buffer_name divider_data_delay -net_name divider_data_delay
+        set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $load_names 0]]] -filter "direction == output"]]
+        estimate_parasitics -placement
+        incr added
+    }
+    utl::info FLW 959 "post_cts.tcl: [join $load_names {, }] behind $added $::env(CTRL_DATA_DELAY_BUFFER),\
+        hold slack [format %.1f [tcl::mathfunc::min {*}[lmap load $load_names {min_slack_through $load}]]] ps at the fast corner"
 }
 
 # Crossings of the sensor clock

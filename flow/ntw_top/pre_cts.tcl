@@ -1,8 +1,8 @@
 # Clock tree set-up of the top: the port register regions go, then the common steps
 
 # Port register regions
-# The regions hold the pass-through stages in the west and east margins and in
-# the channel while the cells are placed (port_regions.tcl). The legalizer keeps
+# The regions hold the pass-through stages, the ingress port register and the
+# two column-pair fan-out registers while the cells are placed (port_regions.tcl). The legalizer keeps
 # every cell outside a region's group out of its box, so the tree's buffers for
 # those stages sat in the edge rows south of the slices and in the spine, with
 # wires of up to 120 um between levels (run T08). The west stage's registers were
@@ -19,8 +19,8 @@ foreach region $regions {
     utl::info FLW 941 "pre_cts.tcl: region [$region getName] removed before the clock tree"
     odb::dbRegion_destroy $region
 }
-if {[llength $regions] != 3} {
-    utl::error FLW 942 "pre_cts.tcl: [llength $regions] port register regions found, 3 expected"
+if {[llength $regions] != 6} {
+    utl::error FLW 942 "pre_cts.tcl: [llength $regions] register regions found, 6 expected"
 }
 
 source $::env(PROJECT_ROOT)/flow/common/pre_cts.tcl
