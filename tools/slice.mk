@@ -63,7 +63,7 @@ slice-synth: $(SLICE_NETLIST) $(SLICE_NETLIST_SDC)
 SLICE_STAMPS = $(SLICE_WORK)/stamps
 SLICE_FLOW_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_LAYOUT_SDC) $(sort $(wildcard $(PROJECT_ROOT)/flow/ntw_slice/*.tcl)) \
                     $(addprefix $(PROJECT_ROOT)/flow/common/, \
-                        scan_swap.tcl scan_stitch.tcl port_buffers.tcl pre_cts.tcl post_cts.tcl pre_final.tcl)
+                        scan_swap.tcl scan_stitch.tcl scan_leaf_order.tcl port_buffers.tcl pre_cts.tcl post_cts.tcl pre_final.tcl)
 
 $(SLICE_STAMPS)/synth.sha: FORCE
 	$(PROJECT_ROOT)/scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
@@ -142,13 +142,21 @@ slice-check:
 	    || status=1; \
 	exit $$status
 
-# The floorplan check must fail on a copy with one fault put in, for each kind.
+# The floorplan check must fail on copies with one fault of tests/cases each, and name
+# the fault; a crash also exits 1, so the status alone would not do.
+SLICE_BROKEN ?= $(SLICE_RESULTS)/broken
 slice-check-broken:
-	for kind in orientation pin-side chain; do \
-	    if python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
-	        --def $(SLICE_RESULTS)/3_3_place_gp.def --break $$kind; then \
-	        echo "check_floorplan passed a copy broken by $$kind"; exit 1; \
+	mkdir -p $(SLICE_BROKEN)
+	for pair in 'orientation=is turned E' 'pin_side=is not on the outer' 'chain=forks or stops'; do \
+	    fault=$${pair%%=*}; message="FAULT .*$${pair#*=}"; \
+	    python3 $(PROJECT_ROOT)/scripts/make_broken.py $(PROJECT_ROOT)/tests/cases/floorplan_$$fault.py \
+	        --input $(SLICE_RESULTS)/3_3_place_gp.def --output $(SLICE_BROKEN)/$$fault.def || exit 1; \
+	    python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(SLICE_CONFIG) \
+	        --def $(SLICE_BROKEN)/$$fault.def > $(SLICE_BROKEN)/$$fault.log 2>&1; status=$$?; \
+	    if [ $$status -ne 1 ] || ! grep -q -e "$$message" $(SLICE_BROKEN)/$$fault.log; then \
+	        echo "check_floorplan exited $$status on the $$fault fault, without $$message"; exit 1; \
 	    fi; \
+	    echo "check_floorplan failed on the $$fault fault as it should: $$(grep -m1 -e "$$message" $(SLICE_BROKEN)/$$fault.log)"; \
 	done
 
 # Picture of the placed slice (openroad draws it; laypnr draws none)
