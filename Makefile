@@ -19,6 +19,7 @@ include tools/top.mk
 include tools/equivalence.mk
 include tools/checks_sim.mk
 include tools/checks_layout.mk
+include tools/handoff.mk
 -include mk/model.mk
 
 # Checks on every landing
@@ -61,6 +62,7 @@ signoff:
 	status=0; \
 	$(MAKE) -j 1 signoff-build || exit 1; \
 	$(MAKE) -j 1 signoff-runs || status=1; \
+	$(MAKE) -j 1 handoff || status=1; \
 	$(MAKE) -j 1 signoff-checks || status=1; \
 	exit $$status
 
@@ -70,11 +72,13 @@ signoff-build:
 	$(MAKE) -j 1 top-synth TOP_THREADS=$(SIGNOFF_FLOW_CORES)
 	$(MAKE) -j 1 top-floorplan top-place top-route top-eco TOP_THREADS=$(SIGNOFF_FLOW_CORES)
 
-# The slice first, since the top's check of levels reads the slice's run.
+# The slice first, since the top's check of levels reads the slice's run. The
+# release bars apply, and each run renews its rows of runs/signoff.csv.
+SIGNOFF_RUN_FLAGS ?= --release --record
 signoff-runs:
 	status=0; \
-	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/ntw_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) || status=1; \
 	exit $$status
 
 signoff-checks:
@@ -84,24 +88,25 @@ signoff-checks:
 	    FLAT_SLICE_RUN=build/signoff/ntw_slice || status=1; \
 	exit $$status
 
-# Layout pictures of each level for the repository (doc/images, generated here)
+# Layout pictures of each level for the repository (doc/images, generated here).
+# PICTURE_DIR=build/pictures draws them without touching the committed ones.
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(wildcard $(ASAP7_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
     $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_64x64.lef \
     $(SLICE_ECO_RESULTS)/ntw_slice.lef views/thermal_sensor.lef
 SLICE_PICTURE_DEF ?= $(SLICE_ECO_RESULTS)/6_final.def
 TOP_PICTURE_DEF ?= $(TOP_ECO_RESULTS)/6_final.def
+PICTURE_DIR ?= doc/images
+PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" \
+    openroad -gui -no_init -no_splash -exit flow/common/picture.tcl
 
 .PHONY: pictures
 pictures:
-	python3 scripts/def_without_supplies.py $(SLICE_PICTURE_DEF) build/ntw_slice_picture.def
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_slice_picture.def PICTURE_WIDTH=600 \
-	    PICTURE_FILE=doc/images/ntw_slice.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_slice_picture.log 2>&1
-	python3 scripts/def_without_supplies.py $(TOP_PICTURE_DEF) build/ntw_top_picture.def
-	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=build/ntw_top_picture.def PICTURE_WIDTH=1000 \
-	    PICTURE_FILE=doc/images/ntw_top.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit flow/common/picture.tcl > build/ntw_top_picture.log 2>&1
+	mkdir -p $(PICTURE_DIR)
+	PICTURE_DEF=$(SLICE_PICTURE_DEF) PICTURE_WIDTH=600 PICTURE_FILE=$(PICTURE_DIR)/ntw_slice.png \
+	    $(PICTURE) > build/ntw_slice_picture.log 2>&1 || { tail -5 build/ntw_slice_picture.log; exit 1; }
+	PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE_WIDTH=1000 PICTURE_FILE=$(PICTURE_DIR)/ntw_top.png \
+	    $(PICTURE) > build/ntw_top_picture.log 2>&1 || { tail -5 build/ntw_top_picture.log; exit 1; }
 
 # Local runs of the testbenches in Verilator: make bench TEST=flip [SEED=2]
 # (sign-off runs the same benches through its own bench check)
