@@ -855,6 +855,9 @@ Concurrent requests
    * - Completions of merged writes
      - The order is free. Each write's tag is returned once, and only after
        the memory controller has accepted the line that holds its data.
+   * - Invalidates of several slices waiting together at the top
+     - The order in which the port offers them is free. Each is offered
+       once, and a slice has at most one open.
    * - A write to a page under flip
      - It waits and drains after the commit, and is completed after its line
        is accepted.
@@ -1172,3 +1175,20 @@ The top never sends a slice more writes or reads than it holds credits for,
 and never sends one slice writes in two consecutive cycles. ``inv_page`` at the
 top is ``{channel page, slice number}``. ``inv_done`` goes to the slice whose
 invalidate is the oldest open one when ``inv_ack`` arrives.
+
+Lookup rate
+-----------
+
+A slice looks up one request a cycle in its bias cache (specification,
+section "Slice units"). The requests that waited on a refill are looked up
+again in the cycles right after it is installed, one a cycle, lowest
+merge-buffer entry or tracker slot first, as long as no ingress write and no
+request of the other kind takes a cycle. In an empty slice the entries and
+slots are taken in the order the requests arrive. At the ports, with
+``mc_rd_ready`` high and the credits returned, this shows as follows.
+
+* N device reads to host-biased pages that waited on one refill go out on
+  ``mc_rd_`` in N consecutive cycles.
+* Of N writes that waited on one refill, the last one taken is looked up
+  N - 1 cycles after the first. A flip that it starts sends its invalidate
+  N - 1 cycles later than the same write would if it had waited alone.

@@ -451,6 +451,8 @@ module ntw_slice_tb;
   longint watched_offer = -1;
   longint hit_write_sent = -1;
   longint hit_invalidate_cycles = -1;
+  longint refill_done_at = -1;
+  longint invalidate_at = -1;
 
   // Bias the slice must see, from the table in memory and the committed flips
   // whose table write is still on its way.
@@ -1159,6 +1161,7 @@ module ntw_slice_tb;
     rdc_second = 1'b0;
     if (rdc_current.read_index < 0) begin
       refill_busy = 1'b0;
+      refill_done_at = cycle;
       finish_refill();
       return;
     end
@@ -1225,6 +1228,7 @@ module ntw_slice_tb;
     inv_open = 1'b1;
     inv_open_page = inv_page;
     inv_open_at = cycle;
+    invalidate_at = cycle;
     inv_queue++;
     inv_credit_due = cycle + random_range(inv_credit_delay_min, inv_credit_delay_max);
     inv_done_due = inv_credit_due + random_range(inv_done_delay_min, inv_done_delay_max);
@@ -1588,6 +1592,71 @@ module ntw_slice_tb;
     set_table_word(base, BLOCK_2, 32'h0000_0000);
   endfunction
 
+  // Lookup rate: the bias cache takes one lookup a cycle, and requests that waited on one refill
+  // take the cycles right after its install
+  localparam logic [25:0] BLOCK_H = 26'h000_0603;
+  localparam logic [25:0] BLOCK_J = 26'h000_0614;
+  localparam logic [25:0] BLOCK_K = 26'h000_0625;
+
+  // The refill must come back after the last waiting request has arrived
+  localparam int RATE_REFILL_LATENCY = 90;
+
+  task automatic check_lookup_rate();
+    int first_read;
+    longint first_issue;
+    longint last_issue;
+    longint alone_cycles;
+    longint row_cycles;
+    set_table_word(BASE_A, BLOCK_H, 32'h0000_0000);
+    set_table_word(BASE_A, BLOCK_J, 32'h8000_0000);
+    set_table_word(BASE_A, BLOCK_K, 32'h8000_0000);
+    read_latency_min = RATE_REFILL_LATENCY;
+    read_latency_max = RATE_REFILL_LATENCY;
+
+    // A read in every tracker slot waits on the refill, then all go out in consecutive cycles
+    first_read = reads.size();
+    for (int index = 0; index < TRACKER_DEPTH; index++)
+      read_at(make_line(BLOCK_H, index % 8, index), index, 1'b1);
+    wait_scripts();
+    check_settled("basic reads waiting on a refill");
+    first_issue = reads[first_read].issued_at;
+    last_issue = reads[first_read].issued_at;
+    for (int k = first_read; k < reads.size(); k++) begin
+      first_issue = (reads[k].issued_at < first_issue) ? reads[k].issued_at : first_issue;
+      last_issue = (reads[k].issued_at > last_issue) ? reads[k].issued_at : last_issue;
+    end
+    $display("lookup rate: %0d reads that waited on one refill were issued over %0d cycles", TRACKER_DEPTH,
+             last_issue - first_issue + 1);
+    if (reads[$].sent >= refill_done_at || first_issue <= refill_done_at)
+      fail("bench: the reads of the lookup rate case did not all wait on the refill");
+    if (last_issue - first_issue != longint'(TRACKER_DEPTH - 1))
+      fail($sformatf("%0d reads that waited on one refill took %0d cycles to issue, not one a cycle",
+                     TRACKER_DEPTH, last_issue - first_issue + 1));
+
+    // A write to a device-biased page waits on the refill alone, and then behind a write in every
+    // other entry. Each write ahead of it must delay its flip by exactly one lookup cycle.
+    write_at(make_line(BLOCK_J, 31, 0), 0, 1'b1);
+    wait_scripts();
+    check_settled("basic device write waiting on a refill");
+    alone_cycles = invalidate_at - refill_done_at;
+    for (int index = 0; index < ENTRIES - 1; index++)
+      write_at(make_line(BLOCK_K, index % 8, index), 2 * index, 1'b1);
+    write_at(make_line(BLOCK_K, 31, 0), 2 * (ENTRIES - 1), 1'b1);
+    wait_scripts();
+    check_settled("basic writes waiting on a refill");
+    row_cycles = invalidate_at - refill_done_at;
+    if (writes[$].sent >= refill_done_at)
+      fail("bench: the writes of the lookup rate case did not all wait on the refill");
+    $display("lookup rate: the flip behind %0d writes that waited on one refill came %0d cycles after the refill's last beat, %0d alone",
+             ENTRIES - 1, row_cycles, alone_cycles);
+    if (row_cycles - alone_cycles != longint'(ENTRIES - 1))
+      fail($sformatf("%0d writes that waited on one refill took %0d lookup cycles, not one a cycle", ENTRIES,
+                     row_cycles - alone_cycles + 1));
+
+    read_latency_min = 4;
+    read_latency_max = 12;
+  endtask
+
   // basic: host and device-biased writes, reads of every bias
   task automatic test_basic();
     load_basic_tables(BASE_A);
@@ -1618,6 +1687,7 @@ module ntw_slice_tb;
     end
     wait_scripts();
     check_settled("basic full rate");
+    check_lookup_rate();
     pool_blocks = '{BLOCK_0, BLOCK_1, BLOCK_2};
     pool_pages_per_block = 8;
     write_percent = 40;
