@@ -8,6 +8,25 @@ import sys
 
 CHECKS = (("setup", "slow", "SS"), ("hold", "fast", "FF"))
 
+# Port groups of the slice and its placements
+INSTANCES = tuple(f"u_slice{index}" for index in range(8))
+GROUPS = (("ing_", "input"), ("ing_", "output"), ("cpl_", "input"), ("cpl_", "output"),
+          ("drd_", "input"), ("drd_", "output"), ("inv_", "input"), ("inv_", "output"),
+          ("mc_", "input"), ("mc_", "output"), ("cfg_", "input"), ("sts_", "output"),
+          ("scan_", "input"), ("scan_", "output"), ("rst_", "input"))
+
+
+def expected_groups(mode, check):
+    """Port groups that must have a timed path through every placement.
+
+    The raw reset has no hold check, and in functional mode the top's constraints take the
+    slices' scan inputs out of timing, since the first scan flops ignore them while scan_en
+    is 0. clk_core and test_mode carry no data path.
+    """
+    return tuple(group for group in GROUPS
+                 if not (check == "hold" and group == ("rst_", "input"))
+                 and not (mode == "func" and group == ("scan_", "input")))
+
 
 def read_figures(path):
     figures = {}
@@ -19,6 +38,47 @@ def read_figures(path):
         if needed not in figures:
             raise ValueError(f"{path} has no {needed}")
     return figures
+
+
+def port_slacks(figures):
+    """Worst slack and path through each instance's port group, None where no path was found."""
+    slacks = {}
+    for name, value in figures.items():
+        match = re.fullmatch(r"port_slack/([^/]+)/([^/]+)/([^/]+)", name)
+        if not match:
+            continue
+        if value == "none":
+            slacks[match.groups()] = (None, "")
+        else:
+            slacks[match.groups()] = (float(value), figures.get(f"port_path/{'/'.join(match.groups())}", ""))
+    return slacks
+
+
+def port_table(mode, check, slacks):
+    """Lines of the per-instance table of one check, and the worst path of each group."""
+    instances = sorted({key[0] for key in slacks} | set(INSTANCES))
+    expected = expected_groups(mode, check)
+    groups = list(expected) + sorted({key[1:] for key in slacks} - set(expected))
+    header = ("group", "direction", *instances, "worst")
+    rows = []
+    paths = []
+    for prefix, direction in groups:
+        cells = []
+        found = []
+        for instance in instances:
+            slack, path = slacks.get((instance, prefix, direction), (None, ""))
+            cells.append("-" if slack is None else f"{slack:.1f}")
+            if slack is not None:
+                found.append((slack, instance, path))
+        worst = min(found) if found else None
+        rows.append((prefix, direction, *cells, "-" if worst is None else f"{worst[0]:.1f}"))
+        if worst is not None:
+            paths.append(f"{check}, {prefix} {direction}: {worst[0]:.1f} ps in {worst[1]}, {worst[2]}")
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
+    lines = ["  ".join(str(cell).ljust(width) if column < 2 else str(cell).rjust(width)
+                       for column, (cell, width) in enumerate(zip(row, widths))).rstrip()
+             for row in [header] + rows]
+    return lines, paths
 
 
 def signoff_slack(path, check, mode, corner):
@@ -45,6 +105,8 @@ def main():
     rows = []
     paths = []
     flat_worst = {}
+    port_lines = []
+    port_paths = []
     source = "sign-off runs" if options.signoff else "own runs on the same netlists and parasitics"
     for index, (check, corner, signoff_corner) in enumerate(CHECKS):
         try:
@@ -81,11 +143,21 @@ def main():
         if worst < 0:
             faults.append(f"flat {check} slack {worst:.1f} ps at the {corner} corner")
 
+        slacks = port_slacks(flat)
+        for instance in INSTANCES:
+            for prefix, direction in expected_groups(options.mode, check):
+                if slacks.get((instance, prefix, direction), (None,))[0] is None:
+                    state = "no path" if (instance, prefix, direction) in slacks else "no figure"
+                    faults.append(f"flat {check}: {state} through the {prefix} {direction}s of {instance}")
+        lines, group_paths = port_table(options.mode, check, slacks)
+        port_lines += ["", f"Worst {check} slack through each slice's port groups at the {corner} corner, ps", ""] + lines
+        port_paths += group_paths
+
     header = ("check", "corner", "flat WNS", "flat TNS", "failing", "top alone", "slice alone", "flat - worse level")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     lines = [f"Flat timing in {options.mode} mode, ps; level figures from {source}", ""]
     lines += ["  ".join(str(cell).rjust(width) for cell, width in zip(row, widths)) for row in [header] + rows]
-    lines += [""] + paths + [f"FAULT {fault}" for fault in faults]
+    lines += [""] + paths + port_lines + [""] + port_paths + [f"FAULT {fault}" for fault in faults]
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(f"flat_timing_table: {line}" for line in lines if line))

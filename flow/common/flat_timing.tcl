@@ -97,6 +97,47 @@ if {[llength $blocks]} {
     }
 }
 
+# Worst slack through each block's port groups
+# A group is the ports of one name prefix (ing_, mc_, scan_) in one direction. A group
+# without a constrained path is written as none; the table script knows which groups
+# must have one in each mode.
+if {[llength $blocks]} {
+    set handle [open $report a]
+    puts $handle "\nWorst $check slack through each block's port groups"
+    foreach block $blocks {
+        set block_name [get_full_name $block]
+        set groups [dict create]
+        foreach pin [get_pins -of_objects $block] {
+            regexp {^[^_]*_?} [get_property $pin name] prefix
+            dict lappend groups "$prefix [get_property $pin direction]" $pin
+        }
+        foreach group [lsort [dict keys $groups]] {
+            lassign $group prefix direction
+            set pins [dict get $groups $group]
+            set worst_path ""
+            foreach path [find_timing_paths -path_delay $check -through $pins -group_path_count 1] {
+                if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+                    set worst_path $path
+                }
+            }
+            set key $block_name/$prefix/$direction
+            if {$worst_path eq ""} {
+                dict set figures port_slack/$key none
+                puts $handle [format "%-10s %-6s %-7s %5d pins  %9s" $block_name $prefix $direction [llength $pins] none]
+                continue
+            }
+            set slack [format %.1f [get_property $worst_path slack]]
+            set start [get_full_name [get_property $worst_path startpoint]]
+            set end [get_full_name [get_property $worst_path endpoint]]
+            dict set figures port_slack/$key $slack
+            dict set figures port_path/$key "$start to $end"
+            puts $handle [format "%-10s %-6s %-7s %5d pins  %9s  %s to %s" $block_name $prefix $direction \
+                [llength $pins] $slack $start $end]
+        }
+    }
+    close $handle
+}
+
 # Clock arrival at each level's registers
 # The top's own timing sees a block's clock pin through the block's Liberty view, so only a
 # flat session shows how far apart the levels' registers are clocked. The first clock of the
@@ -129,6 +170,37 @@ if {[llength $blocks]} {
             $block_clock [llength $top_arrivals] $top_mean [llength $block_arrivals] $block_mean]
         close $handle
     }
+}
+
+# Slices' scan inputs in functional mode
+# The top's functional constraints leave the paths from scan_slice_in untimed,
+# since the slices' views have no modes. That holds only if, on both netlists,
+# every register input these ports reach is the scan input of a flop whose scan
+# enable the scan_en port drives, which functional mode holds at 0.
+set proof_ports [expr {[info exists ::env(FLAT_SCAN_PROOF_PORTS)] ? $::env(FLAT_SCAN_PROOF_PORTS) : "scan_slice_in*"}]
+if {[string match "func*" $label] && $::env(FLAT_BLOCK_SPEF) ne ""} {
+    set sources [get_ports -quiet $proof_ports]
+    if {[llength $sources] == 0} {
+        error "no port matches $proof_ports"
+    }
+    set enabled [dict create]
+    foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat -trace_arcs all] {
+        dict set enabled [get_full_name $pin] 1
+    }
+    set reached [get_fanout -from $sources -endpoints_only -flat -trace_arcs all]
+    set wrong {}
+    foreach pin $reached {
+        set name [get_full_name $pin]
+        if {![regexp {^(.*)/SI$} $name -> flop] || ![dict exists $enabled $flop/SE]} {
+            lappend wrong $name
+        }
+    }
+    if {[llength $reached] == 0 || [llength $wrong]} {
+        puts "flat_timing $label: FAIL; $proof_ports reach [llength $wrong] register inputs that are not scan inputs under scan_en,\
+            such as [lindex $wrong 0], of [llength $reached]"
+        exit 1
+    }
+    dict set figures scan_input_proof "[llength $reached] register inputs, all scan inputs under scan_en"
 }
 
 # Figures
