@@ -36,6 +36,10 @@ CHECKS_SLICE_RESULTS ?= $(call checks_flow_var,$(TOP_CONFIG),SLICE_VIEWS)
 # The summary line of a check, or the last line of its log where it could not run
 checks_summary = { grep -h -e '^$(2): ' $(1) | tail -1 | grep . || echo "$(2): FAIL, could not run: $$(tail -1 $(1))"; }
 
+# Copy of an input with a fault of tests/cases planted: case, input, copy, the level's flow configuration
+checks_plant = python3 $(PROJECT_ROOT)/scripts/make_broken.py $(PROJECT_ROOT)/tests/cases/$(1) --input $(2) --output $(3) \
+    $(if $(4),--config $(4)) > $(3).log 2>&1 || { echo "$(1): could not plant: $$(tail -1 $(3).log)"; exit 1; }
+
 # A broken copy passes only when the check exits 1 on it and names the planted fault.
 define checks_expect_fault
 $(2) > $(CHECKS_LAYOUT_BROKEN)/$(1).log 2>&1; status=$$?; \
@@ -65,12 +69,15 @@ check-floorplan-routed:
 
 check-floorplan-routed-broken:
 	mkdir -p $(CHECKS_LAYOUT_BROKEN)
+	$(call checks_plant,floorplan_routed_slvt.py,$(SLICE_FINAL_DEF),$(CHECKS_LAYOUT_BROKEN)/floorplan_slice_slvt.def,$(SLICE_CONFIG))
 	$(call checks_expect_fault,floorplan_slice_slvt,$(FLOORPLAN_ROUTED) --level slice --config $(SLICE_CONFIG) \
-	    --def $(SLICE_FINAL_DEF) --break slvt --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT SLVT share)
+	    --def $(CHECKS_LAYOUT_BROKEN)/floorplan_slice_slvt.def,FAULT SLVT share)
+	$(call checks_plant,floorplan_routed_channel.py,$(TOP_FINAL_DEF),$(CHECKS_LAYOUT_BROKEN)/floorplan_top_channel.def)
 	$(call checks_expect_fault,floorplan_top_channel,$(FLOORPLAN_ROUTED) --level top --config $(TOP_CONFIG) \
-	    --def $(TOP_FINAL_DEF) --break channel --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT channel .* over the limit)
+	    --def $(CHECKS_LAYOUT_BROKEN)/floorplan_top_channel.def,FAULT channel .* over the limit)
+	$(call checks_plant,floorplan_routed_slvt.py,$(TOP_FINAL_DEF),$(CHECKS_LAYOUT_BROKEN)/floorplan_top_slvt.def,$(TOP_CONFIG))
 	$(call checks_expect_fault,floorplan_top_slvt,$(FLOORPLAN_ROUTED) --level top --config $(TOP_CONFIG) \
-	    --def $(TOP_FINAL_DEF) --break slvt --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT SLVT share)
+	    --def $(CHECKS_LAYOUT_BROKEN)/floorplan_top_slvt.def,FAULT SLVT share)
 
 # Sensor keep-out, routing blockage and own supply in the assembled top
 # The flow's final DEF leaves out routing obstructions, so the sensor check reads
@@ -92,16 +99,15 @@ check-sensor: $(TOP_SENSOR_DEF)
 	$(call checks_summary,$(CHECKS_LAYOUT_WORK)/sensor.log,check_sensor); \
 	exit $$status
 
+sensor_broken = $(call checks_plant,sensor_$(1).py,$(TOP_SENSOR_DEF),$(CHECKS_LAYOUT_BROKEN)/sensor_$(1).def,$(TOP_CONFIG)) && \
+    $(call checks_expect_fault,sensor_$(1),$(CHECK_SENSOR) --def $(CHECKS_LAYOUT_BROKEN)/sensor_$(1).def,$(2))
+
 check-sensor-broken: $(TOP_SENSOR_DEF)
 	mkdir -p $(CHECKS_LAYOUT_BROKEN)
-	$(call checks_expect_fault,sensor_keepout,$(CHECK_SENSOR) --def $(TOP_SENSOR_DEF) --break keepout \
-	    --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT 1 cells within)
-	$(call checks_expect_fault,sensor_wire,$(CHECK_SENSOR) --def $(TOP_SENSOR_DEF) --break wire \
-	    --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT .* signal wire or via shapes)
-	$(call checks_expect_fault,sensor_vdda,$(CHECK_SENSOR) --def $(TOP_SENSOR_DEF) --break vdda \
-	    --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT the VDDA strap .* does not reach)
-	$(call checks_expect_fault,sensor_blockage,$(CHECK_SENSOR) --def $(TOP_SENSOR_DEF) --break blockage \
-	    --broken-dir $(CHECKS_LAYOUT_BROKEN),FAULT no M5 routing blockage)
+	$(call sensor_broken,keepout,FAULT 1 cells within)
+	$(call sensor_broken,wire,FAULT .* signal wire or via shapes)
+	$(call sensor_broken,vdda,FAULT the VDDA strap .* does not reach)
+	$(call sensor_broken,blockage,FAULT no M5 routing blockage)
 
 # Clock trees of each level at each corner
 # An empty SPEF variable has the report estimate parasitics from the placement.
@@ -109,7 +115,7 @@ CLOCK_SLICE_DATABASE ?= $(CHECKS_SLICE_RESULTS)/6_final.odb
 CLOCK_SLICE_SPEF     ?= $(CHECKS_SLICE_RESULTS)/6_final.spef
 CLOCK_TOP_DATABASE   ?= $(TOP_ECO_RESULTS)/6_final.odb
 CLOCK_TOP_SPEF       ?= $(TOP_ECO_RESULTS)/6_final.spef
-CLOCK_BROKEN_DATABASE ?= $(SLICE_RESULTS)/3_place.odb
+CLOCK_BROKEN_DATABASE ?= $(SLICE_RESULTS)/$(shell sed -n 's/^database //p' $(PROJECT_ROOT)/tests/cases/clock_before_tree.txt)
 # Clock skew between the levels that the slice's port budgets allow
 CLOCK_LEVEL_SKEW ?= 85
 
@@ -135,7 +141,7 @@ clock-report:
 	    || status=1; $(call checks_summary,$(CHECKS_LAYOUT_WORK)/clock_top_fast.log,clock_report top fast); \
 	exit $$status
 
-# The database before the tree must fail, for want of a tree.
+# The database that tests/cases names, from before the tree, must fail for want of a tree.
 clock-report-broken:
 	mkdir -p $(CHECKS_LAYOUT_BROKEN)
 	$(call checks_expect_fault,clock_slice_before_tree,$(call clock_run,slice,slow,$(CLOCK_BROKEN_DATABASE),,$(CHECKS_SLICE_LIBS_slow),$(SLICE_SDC),broken/clock_slice_before_tree),FAULT .* tree is not built)
@@ -207,12 +213,14 @@ flat-timing:
 	$(call checks_summary,$(CHECKS_LAYOUT_WORK)/flat_timing_$(MODE).log,flat_timing $(MODE)); \
 	exit $$status
 
-# A copy of the functional SDC with a period of 600 ps must fail setup, worse than the SDC as written.
-FLAT_TIGHT_PERIOD ?= 600
+# A copy of the functional SDC with the shorter period of tests/cases must fail setup, worse than
+# the SDC as written.
+FLAT_TIGHT_CASE   = flat_timing_tight_period.patch
+FLAT_TIGHT_PERIOD = $(shell sed -n 's/^+set core_period \([0-9.]*\)$$/\1/p' $(PROJECT_ROOT)/tests/cases/$(FLAT_TIGHT_CASE))
 
 flat-timing-broken:
 	mkdir -p $(CHECKS_LAYOUT_BROKEN)
-	sed 's/^set core_period 943.4$$/set core_period $(FLAT_TIGHT_PERIOD)/' $(FLAT_TOP_SDC_func) > $(CHECKS_LAYOUT_BROKEN)/ntw_top_tight.sdc
+	$(call checks_plant,$(FLAT_TIGHT_CASE),$(FLAT_TOP_SDC_func),$(CHECKS_LAYOUT_BROKEN)/ntw_top_tight.sdc)
 	grep -q '^set core_period $(FLAT_TIGHT_PERIOD)$$' $(CHECKS_LAYOUT_BROKEN)/ntw_top_tight.sdc
 	$(call flat_run,func flat setup,max,$(CHECKS_FLAT_LIBS_slow),$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),ntw_top,$(FLAT_TOP_SPEF_slow),$(FLAT_SLICE_SPEF_slow),$(FLAT_TOP_SDC_func),broken/flat_as_written) \
 	    || test -s $(CHECKS_LAYOUT_BROKEN)/flat_as_written.figures

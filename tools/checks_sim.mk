@@ -57,6 +57,7 @@ POPPY_SIM       = $(POPPY) sim --threads $(SIM_THREADS) --build-threads $(SIM_TH
                   --timescale 1ns/1ps -nospecify
 RUN             = python3 $(PROJECT_ROOT)/scripts/run_logged.py
 SCRIPTS         = $(PROJECT_ROOT)/scripts
+CASES           = $(PROJECT_ROOT)/tests/cases
 
 # The RTL's wrappers instantiate the clock gate, inverter and AO22 cells, so the kit's
 # libraries of those go in as libraries.
@@ -141,28 +142,27 @@ check-passthrough:
 	    --report $(CHECKS_SIM)/check_passthrough.txt $(NETLIST_NOTES) \
 	    --run rtl $(PASSTHROUGH)/rtl.log --run gate $(PASSTHROUGH)/gate.log
 
-# All three, each reported even when one before it fails
+# All three and their bad copies, each reported even when one before it fails
 check-sim:
 	@status=0; \
-	for check in check-scan check-xprop check-passthrough; do \
+	for check in check-scan check-xprop check-passthrough check-scan-broken check-xprop-broken check-passthrough-broken; do \
 	    $(MAKE) --no-print-directory -f $(CHECKS_SIM_MK) $$check || status=1; \
 	done; \
 	exit $$status
 
 # Bad copies
-# Each broken target passes only when its check fails on the fault put in, and
-# fails if the copy cannot be made or simulated.
+# Each broken target plants faults from tests/cases in copies, passes only when
+# its check fails on each fault, and fails if a copy cannot be made or simulated.
 SCAN_BROKEN = $(CHECKS_SIM)/scan_broken
 
 check-scan-broken:
 	@$(call fresh,scan_broken)
 	@$(call need_files,check-scan-broken,$(SLICE_NETLIST) $(SLICE_SCAN_CHAINS))
 	@$(call cell_models,$(SCAN_BROKEN),cells_slice.v,$(SLICE_NETLIST))
-	@python3 $(SCRIPTS)/make_broken.py scan-cut --netlist $(SLICE_NETLIST) --chain 3 \
-	    --output $(SCAN_BROKEN)/cut.v --defect $(SCAN_BROKEN)/cut.fault >> $(SCAN_BROKEN)/scripts.log 2>&1 || true
-	@python3 $(SCRIPTS)/make_broken.py scan-exchange --netlist $(SLICE_NETLIST) --chain 5 \
-	    --output $(SCAN_BROKEN)/exchange.v --defect $(SCAN_BROKEN)/exchange.fault \
-	    >> $(SCAN_BROKEN)/scripts.log 2>&1 || true
+	@for copy in cut exchange; do \
+	    python3 $(SCRIPTS)/make_broken.py $(CASES)/scan_$$copy.py --input $(SLICE_NETLIST) \
+	        --output $(SCAN_BROKEN)/$$copy.v --note $(SCAN_BROKEN)/$$copy.fault >> $(SCAN_BROKEN)/scripts.log 2>&1 || true; \
+	done
 	@longest=$$($(call longest_chain,$(SLICE_SCAN_CHAINS))); \
 	for copy in cut exchange; do \
 	    python3 $(SCRIPTS)/scan_chains.py --top ntw_slice --output $(SCAN_BROKEN)/$$copy.chains \
@@ -183,11 +183,10 @@ XPROP_BROKEN = $(CHECKS_SIM)/xprop_broken
 check-xprop-broken:
 	@$(call fresh,xprop_broken)
 	@$(call need_files,check-xprop-broken,$(SLICE_NETLIST) $(TOP_NETLIST))
-	@python3 $(SCRIPTS)/make_broken.py reset-removed --rtl $(PROJECT_ROOT)/rtl --output $(XPROP_BROKEN)/rtl \
-	    --defect $(XPROP_BROKEN)/rtl.fault >> $(XPROP_BROKEN)/scripts.log 2>&1 || true
-	@python3 $(SCRIPTS)/make_broken.py output-held --netlist $(TOP_NETLIST) --flop 'u_registers\.ctl_rvalid\$$' \
-	    --signal ctl_rvalid --output $(XPROP_BROKEN)/ntw_top.v --defect $(XPROP_BROKEN)/gate.fault \
-	    >> $(XPROP_BROKEN)/scripts.log 2>&1 || true
+	@python3 $(SCRIPTS)/make_broken.py $(CASES)/xprop_reset_removed.patch --input $(PROJECT_ROOT)/rtl \
+	    --output $(XPROP_BROKEN)/rtl --note $(XPROP_BROKEN)/rtl.fault >> $(XPROP_BROKEN)/scripts.log 2>&1 || true
+	@python3 $(SCRIPTS)/make_broken.py $(CASES)/xprop_output_held.py --input $(TOP_NETLIST) \
+	    --output $(XPROP_BROKEN)/ntw_top.v --note $(XPROP_BROKEN)/gate.fault >> $(XPROP_BROKEN)/scripts.log 2>&1 || true
 	@$(call cell_models,$(XPROP_BROKEN),cells_top.v,$(SLICE_NETLIST) $(XPROP_BROKEN)/ntw_top.v)
 	@$(RUN) $(XPROP_BROKEN)/rtl.log $(SIM_TIME_LIMIT) $(POPPY_SIM) --top ntw_top_gate_tb \
 	    $(RTL_KIT_MODELS) $(call rtl_sources,$(XPROP_BROKEN)/rtl) $(TOP_BENCH) +test=reset
@@ -204,10 +203,11 @@ PASSTHROUGH_BROKEN = $(CHECKS_SIM)/passthrough_broken
 check-passthrough-broken:
 	@$(call fresh,passthrough_broken)
 	@$(call need_files,check-passthrough-broken,$(SLICE_NETLIST) $(TOP_NETLIST))
-	@python3 $(SCRIPTS)/make_broken.py stage-added --rtl $(PROJECT_ROOT)/rtl --output $(PASSTHROUGH_BROKEN)/rtl \
-	    --defect $(PASSTHROUGH_BROKEN)/rtl.fault >> $(PASSTHROUGH_BROKEN)/scripts.log 2>&1 || true
-	@python3 $(SCRIPTS)/make_broken.py stage-added-netlist --netlist $(TOP_NETLIST) \
-	    --output $(PASSTHROUGH_BROKEN)/ntw_top.v --defect $(PASSTHROUGH_BROKEN)/gate.fault \
+	@python3 $(SCRIPTS)/make_broken.py $(CASES)/passthrough_stage_added.patch --input $(PROJECT_ROOT)/rtl \
+	    --output $(PASSTHROUGH_BROKEN)/rtl --note $(PASSTHROUGH_BROKEN)/rtl.fault \
+	    >> $(PASSTHROUGH_BROKEN)/scripts.log 2>&1 || true
+	@python3 $(SCRIPTS)/make_broken.py $(CASES)/passthrough_stage_added_netlist.py --input $(TOP_NETLIST) \
+	    --output $(PASSTHROUGH_BROKEN)/ntw_top.v --note $(PASSTHROUGH_BROKEN)/gate.fault \
 	    >> $(PASSTHROUGH_BROKEN)/scripts.log 2>&1 || true
 	@$(call cell_models,$(PASSTHROUGH_BROKEN),cells_top.v,$(SLICE_NETLIST) $(PASSTHROUGH_BROKEN)/ntw_top.v)
 	@$(RUN) $(PASSTHROUGH_BROKEN)/rtl.log $(SIM_TIME_LIMIT) $(POPPY_SIM) --top ntw_top_gate_tb \
