@@ -1,208 +1,167 @@
 #!/usr/bin/env python3
-"""Copies of the netlist or RTL with one known fault, each with a note of what was broken."""
+"""Copy of a netlist, DEF, RTL folder or SDC with one planted fault from tests/cases, and a note of it."""
 
 import argparse
+import importlib.util
+import os
 import pathlib
 import re
 import shutil
+import subprocess
 import sys
+import tempfile
 
 import netlist
 import scan_chains
 
-
-def write_defect(path, **facts):
-    with open(path, "w") as output:
-        for key, value in facts.items():
-            output.write(f"{key} {value}\n")
+PROJECT_ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
-def replace_pins(text, changes):
-    """Connect pins of instances to other nets, given as {instance: {pin: net}}, in the netlist text."""
-    statement = re.compile(r"^(\s*\w+\s+)(\\\S+|\w+)(\s*\()([^;]*)(\);)", re.M)
-    done = set()
+class Copy:
+    """The input and output of one fault's edit script, with the edits that several scripts share.
 
-    def change(match):
-        name = match.group(2)
-        if name not in changes:
-            return match.group(0)
-        body = match.group(4)
-        for pin, net in changes[name].items():
-            connection = re.compile(r"\." + pin + r"\(([^()]*)\)")
-            if len(connection.findall(body)) != 1:
-                sys.exit(f"make_broken: {name} has no single .{pin}()")
-            body = connection.sub(lambda _: f".{pin}({net})", body)
-        done.add(name)
-        return match.group(1) + name + match.group(3) + body + match.group(5)
+    A script's plant(copy) writes the copy and returns the facts that the check must report.
+    """
 
-    text = statement.sub(change, text)
-    missing = set(changes) - done
-    if missing:
-        sys.exit(f"make_broken: no instance {sorted(missing)[0]}")
-    return text
+    def __init__(self, source, target, config):
+        self.source = source
+        self.target = target
+        self.config = config
 
+    def read(self):
+        return self.source.read_text()
 
-def chain_flops(netlist_path, top, chain):
-    modules = netlist.read(netlist_path)
-    tracer = scan_chains.Tracer(modules)
-    path = tracer.trace(top, f"scan_in[{chain}]")
-    if path["fault"]:
-        sys.exit(f"make_broken: chain {chain} of the good netlist does not trace: {path['fault']}")
-    return path["order"]
+    def write(self, text):
+        self.target.write_text(text)
 
+    def lef(self):
+        """Every LEF macro of the level whose flow configuration --config names."""
+        from check_floorplan import flow_settings
+        from lefdef import read_lef
+        if self.config is None:
+            sys.exit("make_broken: this case needs --config")
+        settings = flow_settings(os.path.abspath(self.config), os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+        return read_lef([settings["TECH_LEF"]] + settings["SC_LEF"].split() + settings["ADDITIONAL_LEFS"].split())
 
-def scan_cut(args):
-    # The chain's middle flop takes a constant in place of the flop before it.
-    flops = chain_flops(args.netlist, args.top, args.chain)
-    flop = flops[len(flops) // 2]
-    text = replace_pins(pathlib.Path(args.netlist).read_text(), {flop.name: {"SI": "1'b0"}})
-    pathlib.Path(args.output).write_text(text)
-    write_defect(args.defect, kind="cut", chain=args.chain, flop=flop.name, position=len(flops) // 2,
-                 unchained=len(flops) - len(flops) // 2)
+    def chain_flops(self, top, chain):
+        tracer = scan_chains.Tracer(netlist.read(str(self.source)))
+        path = tracer.trace(top, f"scan_in[{chain}]")
+        if path["fault"]:
+            sys.exit(f"make_broken: chain {chain} of the good netlist does not trace: {path['fault']}")
+        return path["order"]
 
+    @staticmethod
+    def replace_pins(text, changes):
+        """Connect pins of instances to other nets, given as {instance: {pin: net}}, in the netlist text."""
+        statement = re.compile(r"^(\s*\w+\s+)(\\\S+|\w+)(\s*\()([^;]*)(\);)", re.M)
+        done = set()
 
-def scan_exchange(args):
-    # Two flops of one chain take each other's scan input, so the chain skips
-    # the flops between them, which close into a loop of their own.
-    flops = chain_flops(args.netlist, args.top, args.chain)
-    first = flops[len(flops) // 4]
-    second = flops[3 * len(flops) // 4]
-    first_net = first.pins["SI"][0]
-    second_net = second.pins["SI"][0]
-    text = pathlib.Path(args.netlist).read_text()
-    text = replace_pins(text, {first.name: {"SI": second_net}, second.name: {"SI": first_net}})
-    pathlib.Path(args.output).write_text(text)
-    skipped = 3 * len(flops) // 4 - len(flops) // 4
-    write_defect(args.defect, kind="exchange", chain=args.chain, first=first.name, second=second.name,
-                 length=len(flops) - skipped, unchained=skipped)
+        def change(match):
+            name = match.group(2)
+            if name not in changes:
+                return match.group(0)
+            body = match.group(4)
+            for pin, net in changes[name].items():
+                connection = re.compile(r"\." + pin + r"\(([^()]*)\)")
+                if len(connection.findall(body)) != 1:
+                    sys.exit(f"make_broken: {name} has no single .{pin}()")
+                body = connection.sub(lambda _: f".{pin}({net})", body)
+            done.add(name)
+            return match.group(1) + name + match.group(3) + body + match.group(5)
 
+        text = statement.sub(change, text)
+        missing = set(changes) - done
+        if missing:
+            sys.exit(f"make_broken: no instance {sorted(missing)[0]}")
+        return text
 
-def flop_pins(text, pattern):
-    """Instances of scan flops whose names match, with their pins, from the netlist text."""
-    flops = {}
-    for match in re.finditer(r"^\s*(SDF[HL]x\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);", text, re.M):
-        if re.search(pattern, match.group(2)):
-            flops[match.group(2)] = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
-    return flops
+    @staticmethod
+    def flop_pins(text, pattern):
+        """Instances of scan flops whose names match, with their pins, from the netlist text."""
+        flops = {}
+        for match in re.finditer(r"^\s*(SDF[HL]x\w+)\s+(\\\S+|\w+)\s*\(([^;]*)\);", text, re.M):
+            if re.search(pattern, match.group(2)):
+                flops[match.group(2)] = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        return flops
 
-
-def add_to_module(text, module, wires, instances):
-    """Declare wires at the head of a module's body and add instances at its end."""
-    start = re.search(r"^module\s+" + re.escape(module) + r"\b[^;]*;", text, re.M)
-    if start is None:
-        sys.exit(f"make_broken: no module {module}")
-    end = text.index("\nendmodule", start.end())
-    return (text[:start.end()] + "\n" + "\n".join(wires) + text[start.end():end] + "\n"
-            + "\n".join(instances) + text[end:])
-
-
-def output_held(args):
-    # The flop takes its own value back through an inverter, so it never leaves
-    # its start state, as a register without reset or load would.
-    text = pathlib.Path(args.netlist).read_text()
-    flops = flop_pins(text, args.flop)
-    if len(flops) != 1:
-        sys.exit(f"make_broken: {len(flops)} flops match {args.flop}")
-    name, pins = next(iter(flops.items()))
-    text = replace_pins(text, {name: {"D": "broken_hold"}})
-    text = add_to_module(text, args.top, [" wire broken_hold;"],
-                         [f" INVx1_ASAP7_75t_R broken_hold_inverter (.A({pins['QN']}), .Y(broken_hold));"])
-    pathlib.Path(args.output).write_text(text)
-    write_defect(args.defect, kind="flop held", signal=args.signal, flop=name)
+    @staticmethod
+    def add_to_module(text, module, wires, instances):
+        """Declare wires at the head of a module's body and add instances at its end."""
+        start = re.search(r"^module\s+" + re.escape(module) + r"\b[^;]*;", text, re.M)
+        if start is None:
+            sys.exit(f"make_broken: no module {module}")
+        end = text.index("\nendmodule", start.end())
+        return (text[:start.end()] + "\n" + "\n".join(wires) + text[start.end():end] + "\n"
+                + "\n".join(instances) + text[end:])
 
 
-def stage_added_netlist(args):
-    # A flop and an inverter ahead of every east pass-through register
-    text = pathlib.Path(args.netlist).read_text()
-    flops = flop_pins(text, r"u_passthrough\.out_data\[\d+\]")
-    if len(flops) != args.bits:
-        sys.exit(f"make_broken: {len(flops)} east pass-through flops, {args.bits} expected")
-    wires = [f" wire [{args.bits - 1}:0] broken_stage_qn;", f" wire [{args.bits - 1}:0] broken_stage;"]
-    instances = []
-    changes = {}
-    for index, (name, pins) in enumerate(sorted(flops.items())):
-        changes[name] = {"D": f"broken_stage[{index}]"}
-        instances.append(f" SDFHx1_ASAP7_75t_R broken_stage_flop_{index} (.CLK({pins['CLK']}), .D({pins['D']}), "
-                         f".SE(1'b0), .SI(1'b0), .QN(broken_stage_qn[{index}]));")
-        instances.append(f" INVx1_ASAP7_75t_R broken_stage_inverter_{index} (.A(broken_stage_qn[{index}]), "
-                         f".Y(broken_stage[{index}]));")
-    text = add_to_module(replace_pins(text, changes), args.top, wires, instances)
-    pathlib.Path(args.output).write_text(text)
-    write_defect(args.defect, kind="extra stage", latency=4)
+def run_script(case, source, target, config):
+    spec = importlib.util.spec_from_file_location(case.stem, case)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module.plant(Copy(source, target, config)) or {}
 
 
-def copy_rtl(args):
-    output = pathlib.Path(args.output)
-    if output.exists():
-        shutil.rmtree(output)
-    shutil.copytree(args.rtl, output)
-    return output
-
-
-def edit_once(path, old, new):
-    text = path.read_text()
-    if text.count(old) != 1:
-        sys.exit(f"make_broken: {path.name} holds {text.count(old)} copies of the text to change")
-    path.write_text(text.replace(old, new))
-
-
-def reset_removed(args):
-    # The read response valid keeps no reset value, so it holds its unknown start.
-    output = copy_rtl(args)
-    edit_once(output / "top" / "ntw_registers.sv", "      ctl_rvalid <= 1'b0;\n", "")
-    write_defect(args.defect, kind="no reset", signal="ctl_rvalid")
-
-
-def stage_added(args):
-    # A fourth register on the pass-through bus
-    output = copy_rtl(args)
-    path = output / "top" / "ntw_passthrough.sv"
-    edit_once(path, "  logic [ntw_pkg::PASS_WIDTH-1:0] centre_q;\n",
-              "  logic [ntw_pkg::PASS_WIDTH-1:0] centre_q;\n  logic [ntw_pkg::PASS_WIDTH-1:0] extra_q;\n")
-    edit_once(path, "    out_data <= centre_q;\n", "    extra_q <= centre_q;\n    out_data <= extra_q;\n")
-    write_defect(args.defect, kind="extra stage", latency=4)
+def apply_patch(case, source, target):
+    text = case.read_text()
+    files = re.findall(r"^\+\+\+ b/(\S+)", text, re.M)
+    if not files:
+        sys.exit(f"make_broken: {case.name} changes no file")
+    command = ["patch", "--batch", "--fuzz=0", "--reject-file=-", "--no-backup-if-mismatch", "--silent"]
+    if source.is_dir():
+        # The patch names files from the project's root, as patch -p1 there takes it.
+        folder = source.resolve().relative_to(PROJECT_ROOT)
+        outside = [name for name in files if not pathlib.Path(name).is_relative_to(folder)]
+        if outside:
+            sys.exit(f"make_broken: {case.name} changes {outside[0]}, outside {folder}")
+        shutil.copytree(source, target)
+        command += ["-d", str(target), f"-p{len(folder.parts) + 1}"]
+    else:
+        if len(files) != 1 or pathlib.Path(files[0]).name != source.name:
+            sys.exit(f"make_broken: {case.name} does not change {source.name} alone")
+        # patch refuses to write through a symbolic link, as build/ may be.
+        command += ["-o", str(target.parent.resolve() / target.name), str(source.resolve())]
+    result = subprocess.run(command, input=text, capture_output=True, text=True)
+    if result.returncode:
+        sys.exit(f"make_broken: {case.name} does not apply to {source}: {(result.stdout + result.stderr).strip()}")
+    return {key: value.strip() for key, value in re.findall(r"^Note: (\S+) (.*)$", text, re.M)}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    kinds = parser.add_subparsers(dest="kind", required=True)
-
-    for name, action in (("scan-cut", scan_cut), ("scan-exchange", scan_exchange)):
-        kind = kinds.add_parser(name)
-        kind.add_argument("--netlist", required=True)
-        kind.add_argument("--top", default="ntw_slice")
-        kind.add_argument("--chain", type=int, required=True)
-        kind.add_argument("--output", required=True)
-        kind.add_argument("--defect", required=True)
-        kind.set_defaults(action=action)
-
-    kind = kinds.add_parser("output-held")
-    kind.add_argument("--netlist", required=True)
-    kind.add_argument("--top", default="ntw_top")
-    kind.add_argument("--flop", required=True, help="pattern of the flop's instance name")
-    kind.add_argument("--signal", required=True, help="output that the flop drives")
-    kind.add_argument("--output", required=True)
-    kind.add_argument("--defect", required=True)
-    kind.set_defaults(action=output_held)
-
-    kind = kinds.add_parser("stage-added-netlist")
-    kind.add_argument("--netlist", required=True)
-    kind.add_argument("--top", default="ntw_top")
-    kind.add_argument("--bits", type=int, default=560)
-    kind.add_argument("--output", required=True)
-    kind.add_argument("--defect", required=True)
-    kind.set_defaults(action=stage_added_netlist)
-
-    for name, action in (("reset-removed", reset_removed), ("stage-added", stage_added)):
-        kind = kinds.add_parser(name)
-        kind.add_argument("--rtl", required=True)
-        kind.add_argument("--output", required=True)
-        kind.add_argument("--defect", required=True)
-        kind.set_defaults(action=action)
-
+    parser.add_argument("case", type=pathlib.Path, help="fault from tests/cases: a patch or a Python edit script")
+    parser.add_argument("--input", type=pathlib.Path, required=True)
+    parser.add_argument("--output", type=pathlib.Path, required=True, help="the copy, which may be the input itself")
+    parser.add_argument("--note", type=pathlib.Path, help="file for the facts that the check must report")
+    parser.add_argument("--config", help="flow configuration of the level, for its LEFs")
     args = parser.parse_args()
-    args.action(args)
-    print(f"make_broken: {args.kind} copy in {args.output}, note in {args.defect}")
+
+    if not args.input.exists():
+        sys.exit(f"make_broken: no {args.input}")
+
+    # The copy is made beside the output and moved over it at the end, so the
+    # output may be the input, as where the fault is planted in a copy of the build.
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    scratch = pathlib.Path(tempfile.mkdtemp(prefix=".make_broken_", dir=args.output.parent))
+    try:
+        draft = scratch / args.output.name
+        if args.case.suffix == ".patch":
+            facts = apply_patch(args.case, args.input, draft)
+        elif args.case.suffix == ".py":
+            facts = run_script(args.case, args.input, draft, args.config)
+        else:
+            sys.exit(f"make_broken: {args.case.name} is neither a patch nor a Python script")
+        if not draft.exists():
+            sys.exit(f"make_broken: {args.case.name} wrote no copy")
+        if args.output.is_dir():
+            shutil.rmtree(args.output)
+        os.replace(draft, args.output)
+    finally:
+        shutil.rmtree(scratch, ignore_errors=True)
+
+    if args.note:
+        args.note.write_text(f"case {args.case.name}\n" + "".join(f"{key} {value}\n" for key, value in facts.items()))
+    print(f"make_broken: {args.case.name} planted in {args.output}" + (f", note in {args.note}" if args.note else ""))
 
 
 if __name__ == "__main__":

@@ -114,3 +114,32 @@ load_ff = 4
 module = "ntw_slice_tracker"
 text = ["SLOT_WAIT_FLIP: begin", "if (flip_done) begin"]
 reason = "a read misses on the block of a running flip only after a check-bit error in that block's cache entry, which no port can cause, since the flip's way is never a refill's victim"
+
+# Planted faults of the project's own checks, each defined in tests/cases
+[[fault]]
+name = "floorplan_orientation"
+build = "python3 scripts/make_broken.py tests/cases/floorplan_orientation.py --input build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def --output build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"
+command = "python3 scripts/check_floorplan.py --config flow/ntw_slice/config.mk --def build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"
+says = "is turned E"
+needs = ["build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "floorplan_pin_side"
+build = "python3 scripts/make_broken.py tests/cases/floorplan_pin_side.py --input build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def --output build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"
+command = "python3 scripts/check_floorplan.py --config flow/ntw_slice/config.mk --def build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"
+says = "mc_wr_data[0] is not on the outer (south) edge"
+needs = ["build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "floorplan_chain"
+build = "python3 scripts/make_broken.py tests/cases/floorplan_chain.py --input build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def --output build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"
+command = "python3 scripts/check_floorplan.py --config flow/ntw_slice/config.mk --def build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"
+says = "forks or stops"
+needs = ["build/ntw_slice/results/asap7/ntw_slice/base/3_3_place_gp.def"]
+
+[[fault]]
+name = "floorplan_routed_slvt"
+build = "python3 scripts/make_broken.py tests/cases/floorplan_routed_slvt.py --config flow/ntw_slice/config.mk --input build/ntw_slice/results/asap7/ntw_slice/eco/6_final.def --output build/ntw_slice/results/asap7/ntw_slice/eco/6_final.def"
+command = "python3 scripts/check_floorplan_routed.py --level slice --config flow/ntw_slice/config.mk --def build/ntw_slice/results/asap7/ntw_slice/eco/6_final.def"
+says = "FAULT SLVT share"
+needs = ["build/ntw_slice/results/asap7/ntw_slice/eco/6_final.def"]
