@@ -73,8 +73,9 @@ signoff-build:
 	$(MAKE) -j 1 top-floorplan top-place top-route top-eco TOP_THREADS=$(SIGNOFF_FLOW_CORES)
 
 # The slice first, since the top's check of levels reads the slice's run. The
-# release bars apply, and each run renews its rows of runs/signoff.csv.
-SIGNOFF_RUN_FLAGS ?= --release --record
+# release bars apply; sign-off compares the figures with runs/signoff.csv then,
+# so a run with --record alone renews that file after a change.
+SIGNOFF_RUN_FLAGS ?= --release
 signoff-runs:
 	status=0; \
 	$(SIGNOFF) run signoff/ntw_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_FLAGS) || status=1; \

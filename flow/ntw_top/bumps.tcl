@@ -44,6 +44,13 @@ proc bump_sites {} {
 # the sensor, whose own straps take the analog pads.
 set ::bump_pad_size 16.0
 set ::bump_strap_pitch 8.0
+# The sensor's own M9 straps come out 0.8 um (half a strap) west of the core
+# grid's pattern, and end 4.8 um inside its south edge and 2.0 um inside its
+# north edge. On the die of run T16 a VSSA point at the pattern's place lay on
+# the straps' edge, past their north end, and sign-off's drop check refused it,
+# so analog points follow the straps as pdn.tcl builds them.
+set ::bump_analog_shift -0.8
+set ::bump_analog_inset 5.0
 
 proc pad_points {net x y} {
     lassign $::bump_extent width height
@@ -54,13 +61,14 @@ proc pad_points {net x y} {
     foreach dx [list [expr {-$::bump_strap_pitch}] 0.0 $::bump_strap_pitch] {
         foreach dy [list [expr {-0.75 * $half}] [expr {-0.375 * $half}] 0.0 \
                 [expr {0.375 * $half}] [expr {0.75 * $half}]] {
-            set px [expr {$x + $dx}]
+            set px [expr {$x + $dx + ($analog ? $::bump_analog_shift : 0.0)}]
             set py [expr {$y + $dy}]
             if {$px < 1.0 || $px > $width - 1.0 || $py < 1.0 || $py > $height - 1.0} {
                 continue
             }
             set near_sensor [expr {$px > $sx0 - 1.0 && $px < $sx1 + 1.0 && $py > $sy0 - 1.0 && $py < $sy1 + 1.0}]
-            set on_sensor [expr {$px > $sx0 + 1.0 && $px < $sx1 - 1.0 && $py > $sy0 + 1.0 && $py < $sy1 - 1.0}]
+            set inset $::bump_analog_inset
+            set on_sensor [expr {$px > $sx0 + 1.0 && $px < $sx1 - 1.0 && $py > $sy0 + $inset && $py < $sy1 - $inset}]
             if {$analog ? $on_sensor : !$near_sensor} {
                 lappend points [list [format %.1f $px] [format %.1f $py]]
             }

@@ -106,7 +106,10 @@ export SLICE_CLOCK_LEVEL_PS = 8
 # before the top's own at the slow corner with no target beyond the latest pin
 # (run T11), and 9.5 ps after them with a target 8 ps later, the pins then lying
 # up to 8 ps short of the target (run T12). The last buffer of each pin now
-# takes the size that brings it nearest the target.
+# takes the size that brings it nearest the target. With the target on the
+# latest pin, flat timing read the slices' registers 23.6 ps before the top's,
+# and the top's outputs 40 ps worse than the top's own timing (run T16); run
+# T17 tried 24 ps (see its record).
 export SLICE_CLOCK_LATER_PS = 0
 export SLICE_CLOCK_FINE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
     BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
