@@ -280,3 +280,93 @@ A dash means the stage does not give the figure.
      - -
      - 0 (sign-off routing)
      - 6.48 um channels
+   * - `S15 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3 (parent)
+     - slice
+     - 145.584 x 114.48 um; sign-off FAIL: clock slew 61.7 ps, own utilization 53.2%
+     - +15.3 (sign-off)
+     - 0
+     - +4.2
+     - -
+     - 0
+     - 6,431.5 um2 of cells
+   * - `S16 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3 (parent)
+     - slice
+     - chains reordered by clock leaf; sign-off FAIL: clock slew 66.2 ps
+     - +22.0 (sign-off)
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 6,081.5 um2 of cells
+   * - `S17 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3 (parent)
+     - slice
+     - leaves of 20 um: routed tree 261 ps of skew; stopped before sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `S18, S19 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3 (parent)
+     - slice
+     - chain ends by the pins; S18 broke function (moved a shared buffer), S19 FAIL: clock slew 60.15 ps, hold +0.7 ps
+     - +25.2 (S19)
+     - 0
+     - +0.7
+     - -
+     - 0
+     - 6,067.6 um2 of cells
+   * - `S20 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3
+     - slice
+     - GDS and whole sign-off: SIGNOFF PASS (29 passed)
+     - +7.5 (sign-off)
+     - 0
+     - +8.7
+     - -
+     - 0
+     - 51.5% of the rows, 16,666 um2
+   * - `T13 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3 (parent)
+     - top
+     - stages on the spine; 877, then 325, then 0 routing violations; flat func -26.6 ps, shift hold -53.5 ps
+     - +8.97 (ECO)
+     - -
+     - +3.28 (ECO)
+     - 5,189 (soft)
+     - 0
+     - 634.176 x 309.96 um
+   * - `T14, T15 <s15_t13_outline_spine.rst>`__
+     - 1dc55e3 (parent)
+     - top
+     - T14: chain begun in the sensor's reset synchronizer; T15: ingress registers far from their pins
+     - -28.4 (T15 ECO)
+     - -2,051.5
+     - +1.2
+     - -
+     - 0
+     - -
+   * - `T16 <s15_t13_outline_spine.rst>`__
+     - 74c205f
+     - top
+     - ingress registers held by their pins; GDS and whole sign-off (see record); flat func setup -46.0 ps (router's parasitics)
+     - +6.70 (ECO)
+     - -
+     - +1.82 (ECO)
+     - 14 (soft)
+     - 0
+     - 634.176 x 309.96 um
+   * - `T17 <s15_t13_outline_spine.rst>`__
+     - 74c205f with SLICE_CLOCK_LATER_PS = 24
+     - top
+     - trial; flat func setup -21.6 ps on one output; not signed off
+     - +12.61 (ECO)
+     - -
+     - +2.52 (ECO)
+     - -
+     - 0
+     - -

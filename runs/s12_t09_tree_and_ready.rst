@@ -111,7 +111,7 @@ Run T09b: the top again from the tree, with the sensor crossings padded
     setup (func, SS) +6.0 ps, drd_addr[29] to u_read_steer.u_port.out_data[31]; hold (shift, FF) +10.4 ps, (func, FF) +11.8 ps
 
 Clock slew of the top's register clock pins at the typical corner, read in a
-laypnr session with the typical libraries and the flow's parasitics: 26.3 ps
+session of the router with the typical libraries and the flow's parasitics: 26.3 ps
 at worst, none over 50 ps (sign-off's limit is 60 ps). Port registers within
 14.3 ps of their mean at the slow corner.
 
