@@ -9,8 +9,12 @@ row below is a fault that such a case showed, with the fix now in the
 specification and the test or run that covers it. Rows DR-1 to DR-11 are the
 findings of the review, H-1 and H-2 the hazards it left to the specification,
 C-1 to C-5 the cases found on a second reading of the plan, and M-1 to M-4
-the counterexamples of the protocol models (*Protocol models*). No
-requirement was eased.
+the counterexamples of the protocol models (*Protocol models*). Rows LR-1 to
+LR-9 are the findings of a reading of the signed-off layout (runs S14 and T12)
+against the specification, and FP-1 to FP-10 those of a second review of the
+plan sections that changed with them (slice outline, spine and pass-through,
+clock trees, scan, power), checked the same way against the requirements
+alone. No requirement was eased.
 
 Severity is high for a fault that corrupts data or coherence or misses a
 requirement outright, and medium for one that takes away margin or gives a
@@ -223,3 +227,163 @@ wrong figure.
      - A read selected for issue in the compare cycle counts as issued, so
        the flip waits for its completion.
      - ``test=flip``, the protocol models (make model)
+   * - LR-1
+     - Run S14 filled 50.7% of a 149.04 x 115.02 um outline (17,143 um2)
+       where the specification asks for 52%, so every slice, and the die,
+       was larger than the outline that 52% gives.
+     - high
+     - The outline is 145.584 x 114.48 um (16,666 um2, aspect 1.27), derived
+       in *Floorplan*, section "Slice outline", within the specification's
+       goal of 16,700 um2; the die is 634.176 x 309.96 um. The hold buffers
+       on the scan links, which had filled about 4% of the rows, went with
+       chains reordered by clock leaf after the tree (7,221 to 3,845 at the
+       tree stage, runs S15 and S20).
+     - sign-off's ``goals`` (``die_area_um2``) and the floorplan check, runs
+       S20 and T16
+   * - LR-2
+     - The specification puts the pass-through bus's three register stages on
+       the spine. The layout held the outer stages in the west and east
+       margins beside the south row and the centre stage in the channel
+       between slices 1 and 2, with the bus and its pins along the south row.
+     - high
+     - All three stages stand in regions along the spine's south edge (west
+       end, west of the sensor's keep-out, east end), the pins in the 60 um
+       below the spine on both edges, and the bus runs over the south row
+       between the stages (*Floorplan*, section "Pass-through bus").
+     - the pass-through latency check on the routed netlist and the sensor
+       check, run T16
+   * - LR-3
+     - Flat timing left 0.3 ps of setup at ``ing_data[107]``, an input with
+       60% of the cycle. The path carried 120 ps of delay cells from hold
+       repair at a 15 ps margin, and the slices' clock pins, aligned in 16 ps
+       steps, were clocked 9.5 ps after the top's registers. The top's hold
+       at ``mc3_wr_ready`` was +1.0 ps, and the slice's static drop 0.39%
+       against 0.4%.
+     - medium
+     - The top repairs hold at 5 ps, the difference measured between flat
+       and block timing being smaller; each slice's clock pin buffer takes
+       the size that brings the pin nearest its target (within 1.1 ps); the
+       slice's supply straps are centred on every register file.
+     - flat timing and sign-off, runs S20 and T16
+   * - LR-4
+     - The top's four chains held 1,672 to 2,136 flops (T12), and shift time
+       follows the longest.
+     - medium
+     - The chain that takes the control and sensor flops takes that many
+       fewer core flops: 1,788 to 1,789 flops a chain.
+     - the scan shift simulation, run T16
+   * - LR-5
+     - ``clk_ctrl`` reached its registers at 1,212 ps against 813 to 842 ps
+       for ``clk_core`` (T12), so every path between the two gave up 370 ps
+       of a shared edge.
+     - medium
+     - The divider and the control mux's core input move up the core tree
+       after it is built and are balanced with the core registers; the
+       divider's data loads and the mux's shift-mode input get buffers of
+       their own (*Clocking*, section "Clock trees").
+     - the clock report, run T16
+   * - LR-6
+     - Two slice mutants (lookup rate) and three top mutants survived.
+     - medium
+     - The lookup rate is stated in *Interface* and checked in
+       ``test=basic``, which kills both slice mutants. The top's clock-gate
+       inversion loads the same values half a cycle early into a free entry,
+       which no port shows at zero delay, and the bench may not look inside
+       the design, so it stays listed. The other two only change an
+       arbitration order that *Interface* leaves free.
+     - sign-off's ``mutants`` check at both levels
+   * - FP-1
+     - The plan blocked signal routing over the sensor on M1 to M7 but said
+       nothing of the power grid, whose M6 and M7 straps run every 5.4 um and
+       would cross the sensor ten times on each layer.
+     - medium
+     - The blockage holds the grid too: pdngen stops its straps at it, and
+       no row lies in the keep-out; the plan now says so. No supply shape
+       below M8 lies over the sensor.
+     - the sensor check (supply shapes below M8 over the sensor), run T16
+   * - FP-2
+     - Each pass-through stage meets its 1,120 wires where they cross the
+       spine's south edge. Over a 54 um region the centre stage has about
+       1,160 vertical tracks there, mostly M7 over the slices, of which about
+       870 are usable.
+     - medium
+     - The regions are 108 um wide (about 1,500 usable tracks for the centre
+       stage) and 20 rows high.
+     - the top's global and detailed routing, run T16
+   * - FP-3
+     - The control clock offset was taken against the latest core register,
+       so moving the divider by it left the control registers after the core
+       registers' mean, and buffers, which only delay, cannot close that.
+     - low
+     - The offset is taken between the two means, and the next earlier tree
+       buffer is tried while the control registers still come late.
+     - the clock report, run T16
+   * - FP-4
+     - 8,598.4 um2 of cells and SRAM over 16,509 um2 of rows is 52.08%.
+     - low
+     - The routed slice's own cells set the figure: 50.5% of the outline in
+       run S16, after the scan links lost their hold buffers.
+     - the floorplan check, run S20
+   * - FP-5
+     - The stage-to-stage distances in the plan (340 and 270 um) left out the
+       wires' detour to their tracks over the south row; the worst wire is
+       about 500 um.
+     - low
+     - The plan gives the distances between the regions and the detour;
+       about 280 ps of buffered wire fits the cycle.
+     - sign-off's setup check, run T16
+   * - FP-6
+     - The plan gave 680 pins in the spine's span of the west edge where the
+       edge's 1,272 pins less the 560 of the pass-through leave 712.
+     - low
+     - Figure corrected.
+     - none needed
+   * - FP-7
+     - The outline estimate adds up to 6,946 um2, not 6,940.
+     - low
+     - None: the estimate was replaced by routed figures.
+     - none needed
+   * - FP-8
+     - A stage fills 35% of its rows, not 38%.
+     - low
+     - Figure corrected.
+     - none needed
+   * - FP-9
+     - "Their ports leave them 60% of the cycle" holds only for the CXL
+       controller's ports; the device cache's leave 50% and the control
+       port's 55% of its own period.
+     - low
+     - Wording corrected to "at least half of the cycle".
+     - none needed
+   * - FP-10
+     - 7,160 top scan flops alone take 2,610 um2, so the top's cells come to
+       more than the plan's 3,000 um2.
+     - low
+     - Figure corrected to about 3,600 um2; the conclusion that the cells
+       fill less than a tenth of the spine stands.
+     - none needed
+   * - LR-7
+     - The integration notes gave the slice's budgets as one paragraph, with
+       no driver, load or mode, and no run showed that one set holds for all
+       eight placements.
+     - medium
+     - *Integration notes*, section "Port budgets": a table per port group
+       for the slice and the top (percent and ns, driver, load, mode), and
+       the worst slack per placement and port group from flat timing, both
+       modes, generated by ``scripts/port_slack_table.py``.
+     - flat timing of runs S20 and T16
+   * - LR-8
+     - The README's picture showed a sheet of routing, in which the slices,
+       the spine, the stages and the sensor could not be told apart.
+     - low
+     - ``make pictures`` draws placement without wires, cells coloured by
+       unit, the sensor's keep-out and the pin edges; the slice's picture
+       shows its six SRAMs and their channels.
+     - the pictures of runs S20 and T16
+   * - LR-9
+     - The planted faults of the project's own checks were made inside the
+       check scripts, and sign-off's faults check read "not applicable".
+     - low
+     - Each fault is a test input in ``tests/cases/``; 17 are judged by
+       sign-off's faults check, flat timing's by make alone.
+     - sign-off's ``faults`` check (4 at the slice, 13 at the top)

@@ -280,7 +280,7 @@ Top units
        register, and a queue of slice numbers that turns each ``inv_ack`` into
        ``inv_done``
    * - pass-through
-     - west margin, centre, east margin
+     - spine: west end, west of the sensor, east end
      - three register stages on the 560-bit bus
    * - registers
      - west margin
@@ -349,12 +349,11 @@ A device read takes the same number of stages from the east pin to the slice
 input register (cycle 3), and its lookup result comes at cycle 4 at the
 earliest. It loses the lookup slot to an ingress write of the same cycle.
 
-The pass-through bus is registered in the west margin, in the south margin at
-the middle of the die and in the east margin, and runs along the south edge of
-the die, over the south row on M6 with its repeaters in the south margin. A
-word present at ``pt_in_data`` in cycle n is at ``pt_out_data`` in cycle n + 3.
-With the centre stage in the spine, the bus and its repeaters had to pass the
-sensor in the spine, where global routing overflowed (run T04).
+The pass-through bus is registered at the west end of the spine, on the spine
+just west of the sensor's keep-out, and at the east end of the spine. A word
+present at ``pt_in_data`` in cycle n is at ``pt_out_data`` in cycle n + 3.
+Where the bus runs between the stages is given in *Floorplan*, section
+"Pass-through bus".
 
 The credit loop for ingress runs from the top's credit counter through the
 fan-out register, the slice input register and the merge match back to the
@@ -623,7 +622,14 @@ The design has full scan. Each slice has 8 chains (``scan_in[7:0]`` and
 ``scan_slice_in`` and ``scan_slice_out``, whose pins lie on the south edge for
 slices 0 to 3 and on the north edge for slices 4 to 7. Chains are stitched by
 location after the first global placement and balanced within their level, at
-about 700 flops per slice chain (first estimate). In the RTL the slice ties
+about 1,040 flops per slice chain and about 1,790 per top chain. At the top
+the 463 flops of the control and sensor clocks go into one chain, which then
+takes that many fewer flops of the core clock, so all four chains shift the
+same number of bits. That chain passes from the core clock to the control
+clock, on to the sensor clock and back. In shift mode the test clock muxes put
+all three on the scan clock, and the control tree is balanced with the core
+tree (section "Clock trees"), so no lock-up latch is needed; the steps to and
+from the sensor tree get hold buffers that repair may not remove. In the RTL the slice ties
 its ``scan_out`` to 0 and the top passes the slice chains through.
 
 Every reset is synchronous, so the scan input of each flop is selected ahead
@@ -660,9 +666,26 @@ of the top's and the eight pins up to 20 ps apart, which the memory
 controllers' readys into the slices could not afford. After the tree, each
 slice's clock pin therefore gets a buffer of its own, and the pins that the
 clock still reaches early get more, until all eight lie within 8 ps of the
-latest. The slice's flow holds clock paths to 75 ps of slew at the slow
-corner, for sign-off's 60 ps at the typical one. ``clk_ctrl`` behind its divider and test mux,
-and ``clk_sens`` behind its mux, have trees of their own. Skew and insertion
+latest. The last buffer of each pin then takes the size (BUFx2 to BUFx12f)
+that brings the pin nearest its target, which aligns the pins in steps of 2 to
+5 ps instead of one buffer's 16 ps. The target is the latest pin, which
+clocks the slices' registers together with the top's (run T13). The slice's
+flow holds clock paths to 75 ps of slew at the slow corner, for sign-off's
+60 ps at the typical one.
+
+``clk_ctrl`` behind its divider and test mux, and ``clk_sens`` behind its mux,
+have trees of their own. The control tree is as deep as a slice's, so with
+the divider on a leaf of the core tree the control registers were clocked
+370 ps after the core registers (1,212 against 813 to 842 ps at the slow
+corner, run T12), and every path between the two clocks gave up that much of
+a shared edge. After the tree is built, the divider's clock pin and the core
+input of the control clock mux move to the latest buffer of the core tree
+within 40 um of them (160 um at most) whose arrival lies at least that much
+earlier, the offset taken between the two registers' means, and then get buffers of about 15 ps each until
+the control registers' mean lies within 10 ps of the core registers'. The
+divider's data loads that are core registers (``ctl_phase`` and the next flop
+of its scan chain) get buffers, which repair may not remove, until their hold
+slack at the fast corner is 15 ps. Skew and insertion
 at each level are measured by the project's clock report (see the run
 records).
 
@@ -708,7 +731,7 @@ in the spine and in the four margins.
    * - Item
      - Size
    * - slice outline
-     - 149.04 x 115.02 um (2,760 sites by 426 rows), aspect 1.30
+     - 145.584 x 114.48 um (2,696 sites by 424 rows), aspect 1.27
    * - channel between slices
      - 6.48 um (limit 12)
    * - spine
@@ -718,13 +741,13 @@ in the spine and in the four margins.
    * - north and south margins
      - 5.4 um (20 rows)
    * - die
-     - 648.0 x 311.04 um
+     - 634.176 x 309.96 um
    * - sensor
-     - 30 x 30 um, centre at x = 401.8 um (62% of the width), y = 155.52 um
+     - 30 x 30 um, centre at x = 393.2 um (62% of the width), y = 154.98 um
 
-The die width is 2 x 16.2 + 4 x 149.04 + 3 x 6.48 = 648.0 um, and its height
-is 2 x 5.4 + 2 x 115.02 + 70.2 = 311.04 um. Every figure is a whole number of
-rows (0.27 um) and sites (0.054 um).
+The die width is 2 x 16.2 + 4 x 145.584 + 3 x 6.48 = 634.176 um, and its
+height is 2 x 5.4 + 2 x 114.48 + 70.2 = 309.96 um. Every figure is a whole
+number of rows (0.27 um) and sites (0.054 um).
 
 Slice outline
 -------------
@@ -778,6 +801,25 @@ slices give up the width. Routed in it, the slice fills 50.9% (run S06). The
 longer side lies along the spine, because the inner edge carries the most
 pins, and the aspect of 1.296 stays within 1.3.
 
+At RTL freeze the outline was set again, to 52%. Run S14 holds 6,257.6 um2 of
+cells and 2,340.8 um2 of SRAM, 8,598.4 um2 in all, which at 52% needs
+16,535 um2 of rows. With the two empty rows at the north and south edges
+(1.08 um of height) and both sides on the macro grid of 0.432 by 2.16 um, the
+outline is 145.584 x 114.48 um (337 by 53 grid steps, 16,666 um2, aspect
+1.27), whose rows of 145.584 x 113.4 um give 52.1% for the cells of S14. The
+next step up in width (146.016 um) gives 16,716 um2, more than the 16,700 um2
+that the specification's goal allows, and a lower outline with a longer side
+breaks the aspect limit. The channels between slices stay 6.48 um, so the die
+becomes 13.824 um narrower and 1.08 um lower.
+
+.. figure:: images/ntw_slice.png
+   :width: 600
+   :alt: The slice: two bias-cache SRAMs by the spine edge, four write-buffer register files by the memory edge
+
+   The slice of run S20, drawn by ``make pictures`` without wires: the
+   bias-cache ways by the spine edge (top), the write-buffer register files
+   with their channels by the memory edge (bottom), cells by unit.
+
 The rows stop two rows (0.54 um) short of the north and south edges. The M5
 supply straps end 0.288 um short of those edges to keep clear of the pins
 there, and in run S06, with rows up to the edges, the rails of the edge rows
@@ -785,7 +827,9 @@ were joined to no strap and dropped 20.4%. Utilization counts over the rows.
 
 Inside the slice, the two bias-cache SRAMs stand near the inner edge, beside
 the ingress registers and the address path. The four write-buffer register
-files stand in a row near the outer edge. Their pins, all on the left edge in
+files stand in a row near the outer edge, their origins on a grid of 2.16 um
+(the pitch of the slice's M5 straps), so that one pair of supply straps runs
+over the middle of each of them (*Power*). Their pins, all on the left edge in
 M4, face the drain logic between them and the memory port. Channels between
 macros are sized by the pin counts of the facing edges (139 signal pins on a
 bias SRAM, 208 on a register file). In the north row every macro is mirrored
@@ -857,7 +901,7 @@ Spine height
 ------------
 
 The spine is set by its horizontal wires, not by its cells. The top's own
-cells (about 16,000, some 3,000 um2) fill less than a tenth of the spine and
+cells (about 16,000, some 3,600 um2 with their scan flops) fill less than a tenth of the spine and
 margins. Horizontal wires in the spine use M4 (pitch 0.048 um, 20.8 tracks per
 um) and M6 (pitch 0.064 um, 15.6 tracks per um). After the power straps and via
 access, about three quarters of these 36.5 tracks per um are usable, which we
@@ -867,8 +911,8 @@ The busiest point is over the west end of column 1, just east of the columns
 0-1 fan-out register, where the ingress bus to columns 2-3 and the fan-out to
 column 1 run side by side. Over column 0 the count is lower, because the
 fan-out to column 0 thins out towards the west as it reaches its pins. The
-pass-through bus does not count here, because it runs along the south edge of
-the die for its whole length.
+pass-through bus does not count here, because between its stages it runs over
+the south row (section "Pass-through bus").
 
 .. list-table:: Horizontal wires at the west end of column 1 (first estimate)
    :header-rows: 1
@@ -912,39 +956,100 @@ Margins
 -------
 
 The west and east margins are 16.2 um (300 sites) wide. On the west edge
-(1,272 pins on M4 and M6) the pass-through pins face the south row, and the
-ingress, completion, control, clock, reset and test pins lie within the
-spine's height, on alternate M4 and M6 tracks. The east edge has 647 pins, its
-pass-through pins beside the south row and its device-cache pins within the
-spine. Only the pass-through's outer register stages are held to the margins,
-beside the south row. The other port registers are placed freely, because
-their ports leave them 60% of the cycle: held to the margin they piled up
-against its inner edge, and global routing overflowed there (run T04).
+(1,272 pins on M4 and M6) the ingress, completion, control, clock, reset and
+test pins lie within the spine's height, on alternate M4 and M6 tracks, and
+the pass-through pins take the 60 um just below the spine. The east edge has
+647 pins, its device-cache pins within the spine and its pass-through pins in
+the 60 um just below it. The port registers other than the pass-through's are
+placed freely, because their ports leave them at least half of the cycle: held to the
+margin they piled up against its inner edge, and global routing overflowed
+there (run T04).
 
 The north and south margins (5.4 um, 20 rows) carry the memory-port wires
 straight from the die edge to the slices' outer edges, with one buffer per port
 pin. A margin holds 4 x 683 memory pins and 64 scan pins, each memory pin on M5
 where the slice pin it faces is on M5 and on M7 otherwise. The 2,732 buffers
 take about 200 um2 of the 3,150 um2 of a margin. The scan wires of each slice
-run over it on M7 from the die edge to its inner edge. The south margin also
-holds the pass-through's centre stage, at the middle of the die, and the
-repeaters of the pass-through bus.
+run over it on M7 from the die edge to its inner edge.
 
 The slices' side edges carry no pins, so the channels between them need room
 only for the top's vertical wiring and its power straps. At 6.48 um (120
 sites) they stay within the 12 um limit.
 
+Pass-through bus
+----------------
+
+The 560-bit bus passes three register stages on the spine, beside the
+ingress fan-out. Each stage (560 scan flops, 204 um2) is held during placement
+to a region 108 um wide along the spine's south edge, 7.56 um high, of which
+the rows take 5.4 um (20 rows) above the 2.16 um that rows keep from the
+slices: the first at the west end of the spine, the centre one ending 1 um
+west of the sensor's keep-out (x = 259.2 to 367.2 um), and the last at the
+east end. A stage fills about 35% of its rows. Its 1,120 wires cross the
+spine's south edge on vertical tracks, which over a slice are M7 alone
+(15.6 per um). Over 54 um the centre stage would have had about 1,160 such
+tracks, of which about 870 are usable, so the regions are 108 um wide, which
+gives about 1,500 usable tracks for the centre stage and more for the outer
+ones, whose margins add M3 and M5.
+
+Between the stages the bus needs 560 horizontal wires, which the spine cannot
+give: at the west end of column 1 it already carries 1,696 of its 1,895
+usable tracks (section "Spine height"), and beside the sensor it has only the
+20 um of routing below the sensor's blockage, which is where run T04 put the
+whole bus and overflowed on 1,353 tracks. The top may route over the slices
+on M6 and M7, and the inner half of the south row is free of the top's other
+buses, since the ingress to columns 2-3 takes the north row. Its 57 um hold
+about 890 M6 tracks, so the bus leaves each stage downwards on M7, runs over
+the south row on M6 and climbs to the next stage. It then passes the sensor
+20 um or more below the sensor's blockage, and no stage or repeater stands in
+the keep-out. Repeaters stand in the stage band and in the channels between
+slices, since no cell can stand over a slice.
+
+From stage to stage the bus has a full cycle. Between the middles of the
+regions the west to centre leg is about 260 um and the centre to east leg
+about 260 um along the die, and a wire's detour down to its M6 track over the
+south row and back adds up to 115 um, so the longest wire is below 400 um,
+which buffered M6 crosses in about 220 ps at the slow corner. The pins take the 60 um of each
+edge just below the spine, beside the outer stages, since the spine's span of
+the west edge already holds about 712 ingress, completion, control, clock and
+test pins. A pin is then within 175 um (Manhattan) of its stage, against the
+519 ps that the 45% budget leaves on the top's side.
+
+Arrangements of the bus:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Run
+     - Stages and route
+     - Result
+   * - T04
+     - centre stage on the spine, whole bus in the spine below the sensor
+     - 1,353 tracks of overflow
+   * - T05 to T12
+     - outer stages in the west and east margins beside the south row,
+       centre stage in the channel between slices 1 and 2, bus along the
+       south edge over the south row
+     - closed, but the stages were not on the spine
+   * - T13 to T16
+     - all three stages on the spine as above, bus over the south row
+       between them
+     - routed with no violation, 14 tracks over the derated capacity at
+       global route, timing met in sign-off (T16)
+
 Sensor placement
 ----------------
 
 The sensor (``u_sensor``) stands in the spine at the chip's hot spot, with its
-centre at 62% of the die width from the west (x = 401.8 um, over column 2) and
-in the middle of the spine's height (y = 155.52 um). No cell is placed within 10
-um of it, so the keep-out runs from x = 376.8 to 426.8 um and from y = 130.52
-to 180.52 um. That leaves bands of about 10 um above and below for the top's
+centre at 62% of the die width from the west (x = 393.2 um, over column 2) and
+in the middle of the spine's height (y = 154.98 um). No cell is placed within 10
+um of it, so the keep-out runs from x = 368.2 to 418.2 um and from y = 129.98
+to 179.98 um. That leaves bands of about 10 um above and below for the top's
 cells.
-Signal routing is blocked over the sensor on M1 to M7, and only M8 and M9 cross
-it. Its interface flops stand just outside the keep-out, beside its signal
+Routing is blocked over the sensor on M1 to M7, and only M8 and M9 cross it.
+The blockage holds the power grid too: the grid's M5 to M7 straps stop at it,
+and no row lies in the keep-out. Its interface flops stand just outside the keep-out, beside its signal
 pins.
 
 Routing layers
@@ -980,6 +1085,16 @@ and T10). The VDD and VSS bumps each lie on
 a 40 um grid, the two grids offset by half a pitch in x and y. Each bump lands
 on a 16 um pad over three M9 straps of its rail, and sign-off takes it as
 points along those straps.
+
+Inside a slice the M1 and M2 rails meet M5 straps of each rail every 2.16 um,
+which are also the slice's supply pins. The register files take their supply
+on M4 bars across their width, and the drop analysis feeds each bar from its
+middle, so the drop at a register file follows the distance from its middle
+to the nearest strap of each rail: 1.06 um gave 0.44% and 0.62 um 0.39%
+against the slice's 0.4% (run S07). The register files' origins therefore
+share one phase of the strap pitch, and the straps are offset so that their
+pair is centred on the middle of every register file, each strap 0.096 um
+from it (run S15).
 
 The sensor has its own VDDA (0.7 V) and VSSA, on straps of M9 and M8 that are
 never joined to the core grid and that reach its supply pins on M8. The grids
