@@ -15,7 +15,7 @@ Version 1.0 comes from slice run S20 and top run T16 (*Release notes*). The
 slice is signed off (SIGNOFF PASS, 29 checks passed). The top is not: its
 timing, LVS, power and other checks pass, but its whole sign-off run failed
 the port register skew (3 of 2,431 registers 1.3 to 1.7 ps over 5% of the
-period), the routing check (end-of-line keep-out on M5 where the top's wires
+period), DRC (one M2 corner-spacing marker at a slice's pin edge), the routing check (end-of-line keep-out on M5 where the top's wires
 meet the slices' pins) and, before their configuration was corrected, the
 crossing list and one drop source point. The project's flat timing across
 both levels misses functional setup at the top's outputs (-46.0 ps on the

@@ -28,8 +28,8 @@ neither level's sign-off ran with the release bars (*Sign-off*).
    * - top (T16)
      - not signed off: timing (+6.3 ps setup, +4.0 ps hold), LVS, power,
        drop (1.20%) and the rest pass; the port register skew (3 registers,
-       up to 1.8 ps over) and the routing check (end-of-line keep-out on M5 at
-       the slices' pins) fail
+       up to 1.8 ps over), DRC (one M2 marker at a slice's pin edge) and the
+       routing check (end-of-line keep-out on M5 at the slices' pins) fail
    * - flat timing
      - functional setup -22.5 ps at the top's outputs; hold and shift mode
        pass
@@ -69,7 +69,7 @@ Open items
 Each is listed with its cause in the README ("Open items") and, where a check
 still fails, in ``signoff/pending``:
 
-- the top's port register skew and routing checks, and a whole sign-off of
+- the top's port register skew, DRC and routing checks, and a whole sign-off of
   the top with the corrected crossing list and drop sources;
 - flat functional setup at the top's outputs, for which the slices' clock pins
   would be aimed about 24 ps later (trial run T17: -21.6 ps on one output);

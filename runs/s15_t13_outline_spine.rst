@@ -249,8 +249,11 @@ Sign-off of T16
 ---------------
 
 Whole sign-off of T16 (``signoff run signoff/ntw_top.toml -j 7 --record``, on
-slice run S20), as far as it had reported when this record was written; its
-``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not::
+slice run S20; 72 minutes)::
+
+    SIGNOFF FAIL ntw_top (not signed off): 25 passed; failed: crossings, routing, ir, drc, clocks; not applicable: frozen, antenna, rebuilt, record
+    FAIL  drc          rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (384.69, 119.01) in ntw_top
+    PASS  levels, goals (4 of 4), faults (13 of 13)
 
     PASS  slack        36 of 36 items passed   (+6.3 ps setup func SS, +4.0 ps hold FF)
     PASS  lvs, equiv, rtl, bench, gatesim, power, electrical, parasitics, corners, grid, macros, coverage, mutants, sdc, exceptions, constrained
@@ -262,8 +265,9 @@ slice run S20), as far as it had reported when this record was written; its
 The crossing list now names the functional-mode ``scan_slice_in`` paths, and
 the analog drop sources follow the sensor's straps as built; ``--only
 ir,crossings`` on the same database passed both (drop 1.05% on VDD, 1.20% on
-VSS, 0.064% on VDDA). The port skew and routing misses stand in
-``signoff/pending``. The routing markers lie where the top's M5 wires end on
+VSS, 0.064% on VDDA). The port skew, DRC and routing misses stand in
+``signoff/pending``; the DRC marker lies just inside slice 2's pin edge and
+was not traced before the session ended. The routing markers lie where the top's M5 wires end on
 the slices' inner pins, against the abstract written with ``-edge_detail``
 since S20; the top's own detailed routing read none there.
 
@@ -278,8 +282,8 @@ Own checks on S20 and T16, all passing, each with its planted faults failing
 as it must: scan shift (slice chains of 1,041 to 1,042 flops, top chains of
 1,788 to 1,789), four-state reset (0 of 122 unknown), pass-through latency
 (3 cycles on all 560 bits, RTL and netlist), routed floorplan, sensor and
-clock report. ``make handoff`` was not run on T16, since it needs the top
-run's finished report.
+clock report. ``make handoff`` was not run on T16: the top's run finished
+after these records were written.
 
 Not run: ``make signoff`` as one command, either sign-off with the release
 bars, and a sign-off of T17.
