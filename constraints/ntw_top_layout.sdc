@@ -35,3 +35,20 @@ set_false_path -from [get_ports test_mode]
 # window of about 9 ps, and keep sign-off's value.
 set_input_delay {*}$core -min -8 [get_ports -filter "direction == input" {ing_* cpl_* pt_in_* drd_* inv_* scan_in*}]
 set_input_delay {*}$ctrl -min -8 $control_inputs
+
+# Output margin for flat timing
+# Flat timing counts the port budgets from the register nearest the mean clock
+# arrival over both levels, which lies in a slice, and shares only the clock
+# root with the top's output registers; the top's own timing counts them from
+# one of its own registers, with more of the tree in common. On the same
+# routed top the east pass-through stage's output pt_out_data[439] read +9.0 ps
+# in the top's own timing and -21.6 ps flat (run T17), a difference of 30.6 ps
+# that comes from clock reconvergence pessimism alone. Layout times the top's
+# core-clock outputs with 32 ps more external delay, so that repair leaves it;
+# sign-off and the hand-off keep the specification's budgets.
+set flat_output_margin 32
+set_output_delay {*}$core -max [expr {0.40 * $core_period + $flat_output_margin}] $controller_outputs
+set_output_delay {*}$core -max [expr {0.35 * $core_period + $flat_output_margin}] $memory_outputs
+set_output_delay {*}$core -max [expr {0.50 * $core_period + $flat_output_margin}] $cache_outputs
+set_output_delay {*}$core -max [expr {0.45 * $core_period + $flat_output_margin}] [get_ports pt_out_*]
+set_output_delay {*}$core -max [expr {0.45 * $core_period + $flat_output_margin}] [get_ports ctl_phase]

@@ -33,8 +33,12 @@ if {$::env(VIEW_SPEF) ne ""} {
 # ingress pins 0.249 um apart on the 145.584 um slice the grown shapes closed
 # over every pin row: the top's wires into the M5 pins then shorted with the
 # obstruction (325 violations left after detailed routing). Shapes within 1 um
-# of the edges keep their own outline, and the inside is closed.
+# of the edges keep their own outline, and the inside is closed. The
+# obstructions are then mended (abstract_obstructions.tcl): the pins' own
+# metal is no obstruction, and M1 and M2 are closed.
 if {$corner eq "slow"} {
+    source $::env(PROJECT_ROOT)/flow/common/abstract_obstructions.tcl
     write_abstract_lef -bloat_factor 1 -edge_detail 1.0 $out_dir/ntw_slice.lef
+    abstract_obstructions::rewrite $out_dir/ntw_slice.lef {M1 M2}
 }
 write_timing_model -library_name ntw_slice_$corner $out_dir/ntw_slice_$corner.lib

@@ -102,15 +102,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # About 21 ps at the slow corner into a slice's clock pin
 export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
-# Flat timing on the routed top read the slices' registers clocked 18.1 ps
-# before the top's own at the slow corner with no target beyond the latest pin
-# (run T11), and 9.5 ps after them with a target 8 ps later, the pins then lying
-# up to 8 ps short of the target (run T12). The last buffer of each pin now
-# takes the size that brings it nearest the target. With the target on the
-# latest pin, flat timing read the slices' registers 23.6 ps before the top's,
-# and the top's outputs 40 ps worse than the top's own timing (run T16); run
-# T17 tried 24 ps (see its record).
-export SLICE_CLOCK_LATER_PS = 0
+# The slices' registers take their clock 316 ps after the slice's clock pin on
+# average at the slow corner (flat timing of slice run S20 in runs T16 and T19:
+# 724.1 - 407.7 and 783.1 - 466.6 ps). The pins aim that much ahead of the
+# top's registers' mean.
+export SLICE_CLOCK_INSERTION_PS = 316
 export SLICE_CLOCK_FINE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
     BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The control clock's divider moves up the core tree and gets buffers of about

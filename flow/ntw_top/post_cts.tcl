@@ -8,21 +8,26 @@ source $::env(PROJECT_ROOT)/flow/common/scan_leaf_order.tcl
 # the slice's timing view, which left the slices' registers 21 ps ahead of the
 # top's at the slow corner (run T05), and their clock pins up to 20 ps apart
 # (run T06). That came off the memory controllers' readys into the slices, which
-# missed by up to 14 ps. Each slice's clock pin gets a buffer of its own, and
-# the slices whose pins the clock still reaches early get more, up to five,
-# until every pin lies within SLICE_CLOCK_LEVEL_PS of a target at the slow corner.
+# missed by up to 14 ps. Each slice's clock pin that the clock reaches more
+# than half of SLICE_CLOCK_LEVEL_PS before a target gets buffers of its own, up
+# to five, until it lies within SLICE_CLOCK_LEVEL_PS of the target at the slow
+# corner.
 #
-# The target lies SLICE_CLOCK_LATER_PS after the latest pin. With one buffer a
-# pin, the slices' registers were clocked 18.1 ps (slow corner) and 7.0 ps (fast)
-# before the top's own (run T11, flat timing). The top's own timing counts its
-# port budgets from the mean arrival at its own registers, since it sees the
-# slices through their timing views, while flat timing counts them from the mean
-# over every register, most of them in the slices. The two then split the write
-# readys' window differently: the top's read +1.9 ps of hold where flat timing
-# read -2.9 ps, and the top's output cpl_tag[1] missed setup by 2.3 ps flat
-# where the top's own worst setup was +20.6 ps. Clocking the slices' registers with the top's makes both count
-# from the same point, so that the top's repair sees the misses that flat
-# timing sees.
+# The pins' target follows from the top's registers: the slices' registers are
+# clocked with the top's own. With one buffer a pin, the slices' registers were
+# clocked 18.1 ps (slow corner) and 7.0 ps (fast) before the top's own (run
+# T11, flat timing). The top's own timing counts its port budgets from the mean
+# arrival at its own registers, since it sees the slices through their timing
+# views, while flat timing counts them from the mean over every register, most
+# of them in the slices. The two then split the write readys' window
+# differently: the top's read +1.9 ps of hold where flat timing read -2.9 ps,
+# and the top's output cpl_tag[1] missed setup by 2.3 ps flat where the top's
+# own worst setup was +20.6 ps. Clocking the slices' registers with the top's
+# makes both count from the same point, so that the top's repair sees the
+# misses that flat timing sees. A target a fixed step after the latest pin did
+# not hold from one tree to the next: 24 ps put the slices' registers 3.9 ps
+# after the top's on one tree (run T17) and 36.2 ps after on another, where
+# the mc_wr_ready inputs then missed flat setup by 62 ps (run T19).
 proc rising_arrival {pin_name} {
     if {[catch {with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}} message]} {
         utl::error FLW 935 "post_cts.tcl: report_arrival at $pin_name: $message"
@@ -52,9 +57,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {[llength $slice_pins] != 8} {
     utl::error FLW 931 "post_cts.tcl: [llength $slice_pins] slices found, 8 expected"
 }
-foreach pin_name $slice_pins {
-    delay_clock_pin $pin_name
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -63,8 +65,39 @@ foreach pin_name $slice_pins {
     lappend arrivals [rising_arrival $pin_name]
 }
 set latest [tcl::mathfunc::max {*}$arrivals]
-set target [expr {$latest + $::env(SLICE_CLOCK_LATER_PS)}]
+# The slices' registers take their clock SLICE_CLOCK_INSERTION_PS after the
+# slice's pin on average, so the pins aim that much ahead of the top's
+# registers' mean, or at the latest pin where that lies later: a buffer can
+# only delay a pin.
+set top_sum 0.0
+set top_count 0
+foreach pin [all_registers -rise_clock [get_clocks clk_core] -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+    }
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {[regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]
+        && [string is double -strict $early] && [string is double -strict $late]} {
+        set top_sum [expr {$top_sum + ($early + $late) / 2.0}]
+        incr top_count
+    }
+}
+if {$top_count == 0} {
+    utl::error FLW 940 "post_cts.tcl: no top register with a rising clk_core arrival"
+}
+set top_mean [expr {$top_sum / $top_count}]
+set target [expr {max($latest, $top_mean - $::env(SLICE_CLOCK_INSERTION_PS))}]
+utl::info FLW 939 [format "post_cts.tcl: top registers at %.1f ps, latest slice pin at %.1f ps, pins aimed at %.1f ps" \
+    $top_mean $latest $target]
 foreach pin_name $slice_pins {
+    # A pin within half a step of the target keeps the tree's own leaf.
+    if {$target - [rising_arrival $pin_name] <= $::env(SLICE_CLOCK_LEVEL_PS) / 2.0} {
+        utl::info FLW 932 "post_cts.tcl: $pin_name behind no buffer of its own,\
+            arrival [format %.1f [rising_arrival $pin_name]] ps, target [format %.1f $target] ps"
+        continue
+    }
+    delay_clock_pin $pin_name
+    estimate_parasitics -placement
     set added 1
     while {$target - [rising_arrival $pin_name] > $::env(SLICE_CLOCK_LEVEL_PS) && $added < 5} {
         delay_clock_pin $pin_name
@@ -92,6 +125,36 @@ foreach pin_name $slice_pins {
     estimate_parasitics -placement
     utl::info FLW 932 "post_cts.tcl: $pin_name behind $added buffers, the last $best_master,\
         arrival [format %.1f [rising_arrival $pin_name]] ps, target [format %.1f $target] ps"
+}
+
+# Divider's scan link
+# The divider's output is the control clock's source, and its scan output
+# shares that net. Reordered after the tree (scan_leaf_order.tcl), the chain
+# took the divider's scan link to a flop far off: its output then drove
+# 58.9 fF, and the control registers were clocked 400 ps later (1,522 against
+# 1,126 ps, run T19), more than moving the divider up the core tree can take
+# back. The scan inputs on that net get a buffer beside the divider, so that
+# the clock net keeps its own load whatever the chain's order.
+set divider_inst [[ord::get_db_block] findInst [get_full_name [get_cells {u_clock_reset.divider*}]]]
+foreach output [$divider_inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set scan_loads {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend scan_loads "[[$iterm getInst] getName]/SI"
+        }
+    }
+    if {[llength $scan_loads]} {
+        lassign [$output getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::env(CTRL_DATA_DELAY_BUFFER) -load_pins [get_pins $scan_loads] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name divider_scan -net_name divider_scan
+        set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $scan_loads 0]]] -filter "direction == output"]]
+        utl::info FLW 963 "post_cts.tcl: divider's scan link to [join $scan_loads {, }] behind a buffer"
+    }
 }
 
 # Control clock source
