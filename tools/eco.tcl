@@ -81,6 +81,193 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
         -extract_args [list -ext_model_file $::env(RCX_RULES)]
 }
 
+# Port registers at the late end of the tree
+# Sign-off bounds each port register's clock against the mean over the port
+# registers, at 5% of the period. In run T16 three registers of the device-read
+# port, behind the late leaves east of the sensor, lay 48.5 ps after that mean
+# (limit 47.2 ps), and every leaf within 30 um of them was as late, so moving
+# them to another leaf could not help. Where ECO_PORT_SKEW_PS is set, the clock
+# buffers ahead of each port register whose rising clock arrives more than that
+# after the mean (slow corner, midway between early and late, on extracted
+# parasitics) take a faster size or threshold voltage; the repair below then
+# sees the paths that this moves.
+proc eco_rising_arrival {pin_name clock} {
+    if {[catch {with_output_to_variable text {report_arrival -scene slow -digits 3 [get_pins $pin_name]}} message]} {
+        utl::error FLW 963 "eco.tcl: report_arrival at $pin_name: $message"
+    }
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc eco_port_registers {} {
+    # Registers behind the core clock's data inputs and ahead of its data
+    # outputs; resets, scan and test ports reach every register and are left out.
+    set registers {}
+    set groups {ing_* cpl_* mc* drd_* inv_* pt_in_* pt_out_*}
+    set inputs [get_ports -filter "direction == input" $groups]
+    set outputs [get_ports -filter "direction == output" $groups]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                     [get_fanin -to $outputs -startpoints_only -flat]] {
+        # Ports have no instance.
+        if {[catch {get_full_name [get_property $pin instance]} name] || $name eq ""} continue
+        lappend registers $name
+    }
+    set found {}
+    set block [ord::get_db_block]
+    foreach name [lsort -unique $registers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        lappend found $name
+    }
+    return $found
+}
+
+proc eco_port_arrivals {clock} {
+    set arrivals {}
+    foreach name [eco_port_registers] {
+        set arrival [eco_rising_arrival $name/CLK $clock]
+        if {$arrival ne ""} {
+            dict set arrivals $name $arrival
+        }
+    }
+    if {![dict size $arrivals]} {
+        utl::error FLW 964 "eco.tcl: no port register clocked by $clock"
+    }
+    return $arrivals
+}
+
+# Clock buffers from a register's clock pin back towards the root, leaf first
+proc eco_clock_buffers {register} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set net [[[$block findInst $register] findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        lappend buffers [$inst getName]
+        set input "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $buffers
+}
+
+# Faster buffers for a clock buffer: its own size and larger ones, at every Vt
+proc eco_faster_masters {master_name} {
+    set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master_name -> size vt]} {
+        return {}
+    }
+    set found {}
+    set db [ord::get_db]
+    foreach other [lrange $sizes [lsearch $sizes $size] end] {
+        foreach other_vt {R L SL} {
+            set name ${other}_ASAP7_75t_$other_vt
+            if {$name eq $master_name} continue
+            if {[$db findMaster $name] ne "NULL"} {
+                lappend found $name
+            }
+        }
+    }
+    return $found
+}
+
+# Port registers more than limit after the mean: the clock buffers ahead of
+# them are swapped, leaf first, for the faster buffer that clocks the worst of
+# them earliest, as long as a swap gains at least 2 ps. The port registers'
+# mean moves little, since they number over two thousand.
+proc eco_port_skew {clock limit} {
+    set block [ord::get_db_block]
+    set arrivals [eco_port_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set late {}
+    dict for {name arrival} $arrivals {
+        if {$arrival - $mean > $limit} {
+            lappend late $name
+        }
+    }
+    utl::info FLW 965 [format "eco.tcl: %d port registers of %s, mean %.1f ps, %d more than %.1f ps after it" \
+        [dict size $arrivals] $clock $mean [llength $late] $limit]
+    set swaps {}
+    set tried {}
+    while {[llength $late] && [llength $swaps] < 40} {
+        # The latest register's buffers not tried yet
+        set worst_name ""
+        set worst -1e30
+        foreach name $late {
+            set arrival [eco_rising_arrival $name/CLK $clock]
+            if {$arrival > $worst} {
+                set worst $arrival
+                set worst_name $name
+            }
+        }
+        if {$worst - $mean <= $limit} break
+        set buffer ""
+        foreach candidate [eco_clock_buffers $worst_name] {
+            if {$candidate ni $tried} {
+                set buffer $candidate
+                break
+            }
+        }
+        if {$buffer eq ""} {
+            utl::warn FLW 966 [format "eco.tcl: %s at %.1f ps: every clock buffer ahead of it was tried" $worst_name $worst]
+            break
+        }
+        lappend tried $buffer
+        set inst [$block findInst $buffer]
+        set original [[$inst getMaster] getName]
+        set best_master $original
+        set best $worst
+        foreach master [eco_faster_masters $original] {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            set arrival [eco_rising_arrival $worst_name/CLK $clock]
+            if {$arrival ne "" && $arrival < $best - 2.0} {
+                set best $arrival
+                set best_master $master
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best_master]
+        if {$best_master ne $original} {
+            lappend swaps [list $buffer $original $best_master]
+            utl::info FLW 967 [format "eco.tcl: %s %s -> %s: %s from %.1f to %.1f ps" \
+                $buffer $original $best_master $worst_name $worst $best]
+        }
+        set still {}
+        foreach name $late {
+            if {[eco_rising_arrival $name/CLK $clock] - $mean > $limit} {
+                lappend still $name
+            }
+        }
+        set late $still
+    }
+    if {[llength $late]} {
+        utl::warn FLW 969 [format "eco.tcl: %d port registers still more than %.1f ps after the mean" [llength $late] $limit]
+    }
+    return $swaps
+}
+
+if {[info exists ::env(ECO_PORT_SKEW_PS)] && $::env(ECO_PORT_SKEW_PS) ne ""} {
+    remove_fillers
+    follow_edits
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    set port_swaps [eco_port_skew clk_core $::env(ECO_PORT_SKEW_PS)]
+    set edit [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+    global_route -end_incremental
+    utl::info FLW 968 "eco.tcl: [llength $port_swaps] clock buffers swapped: $edit"
+}
+
 # Repair
 remove_fillers
 log_cmd repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
