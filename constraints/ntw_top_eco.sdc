@@ -9,10 +9,10 @@
 # reached hold repair after the clock tree, which then put in 7,799 hold
 # buffers, and the routed top missed setup by 62 ps.
 set_clock_uncertainty -hold 14 [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"]
-# The slices' clock pins took the same 4 ps while the slices' registers were
-# clocked up to 20 ps before the top's (run T11: flat timing read their hold
-# 4.8 ps worse than the top's own timing). With the slices' registers clocked
-# with the top's (SLICE_CLOCK_INSERTION_PS in the flow), flat timing read the
-# same hold as the top's own, at least 14.6 ps on every input into a slice,
-# while the extra 4 ps had the hold repair pad mc2_wr_ready until it missed
-# flat setup by 1.2 ps (run T20). The slices' pins keep the common 10 ps.
+# The slices' clock pins take the same 4 ps. They were set when the slices'
+# registers were clocked up to 20 ps before the top's, and flat timing read the
+# write readys' hold 4.8 ps worse than the top's own timing (run T11). With the
+# slices clocked with the top's (SLICE_CLOCK_INSERTION_PS in the flow), an ECO
+# without them ended its rounds at -75.9 ps of setup (run T21), where the same
+# routed top's ECO with them ended at +6.1 ps (run T20).
+set_clock_uncertainty -hold 14 [get_pins -filter "name == clk_core" -of_objects [get_cells -filter "ref_name == ntw_slice" *]]
