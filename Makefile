@@ -56,7 +56,10 @@ clean:
 # Every level from a clean checkout to GDS, the whole sign-off of each, and the
 # project's own checks. Each step runs even when an earlier check failed, so
 # that one run shows every miss; the target fails if any step did.
+# Thread counts of the builds: a run repeats exactly only at the same count, and
+# the release's slice (run S20) was built on 6 threads, its top on 8.
 SIGNOFF_FLOW_CORES ?= 8
+SIGNOFF_SLICE_CORES ?= 6
 .PHONY: signoff signoff-build signoff-runs signoff-checks
 signoff:
 	status=0; \
@@ -67,8 +70,8 @@ signoff:
 	exit $$status
 
 signoff-build:
-	$(MAKE) -j 1 slice-eco NUM_CORES=$(SIGNOFF_FLOW_CORES)
-	$(MAKE) -j 1 slice-views NUM_CORES=$(SIGNOFF_FLOW_CORES)
+	$(MAKE) -j 1 slice-eco NUM_CORES=$(SIGNOFF_SLICE_CORES)
+	$(MAKE) -j 1 slice-views NUM_CORES=$(SIGNOFF_SLICE_CORES)
 	$(MAKE) -j 1 top-synth TOP_THREADS=$(SIGNOFF_FLOW_CORES)
 	$(MAKE) -j 1 top-floorplan top-place top-route top-eco TOP_THREADS=$(SIGNOFF_FLOW_CORES)
 

@@ -347,6 +347,9 @@ while {[llength $nets]} {
         }
         if {$toward_mux && [regexp {^(INV|BUF)} [get_property $cell ref_name]]} {
             lappend nets [get_nets -of_objects [lindex $outputs 0]]
+        } elseif {[string match divider_scan* $cell_name]} {
+            # The scan link's own buffer, which must stay: its loads are padded.
+            lappend nets [get_nets -of_objects [lindex $outputs 0]]
         } elseif {!$own_state} {
             dict lappend data_loads [get_full_name $net] [get_full_name $pin]
         }
