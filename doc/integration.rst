@@ -52,7 +52,9 @@ capacitances in fF.
      - ``LEVEL.lef``
      - Slice: the abstract that the top's build reads, with signal pins on M3
        and M5 at the north and south edges, VDD and VSS on M5 (rail ends on
-       M1 and M2) and obstructions on M1 to M5. Top: the routed top closed on
+       M1 and M2) and obstructions on M1 to M5: M1 and M2 closed over the whole
+       outline, M3 to M5 closed inside and drawn shape by shape within 1 um of
+       the edges, without the pins' own metal. Top: the routed top closed on
        M1 to M7 over its whole outline, signal pins on M4 and M6 at the west
        and east edges and on M5 and M7 at the north and south edges, and VDD,
        VSS, VDDA and VSSA pins made of their M8 and M9 straps and the

@@ -663,13 +663,18 @@ At the top, the tree balances the slices' ``clk_core`` pins against the
 insertion delay that the slice's timing view gives, so that a slice's flops
 are clocked with the top's own. That left the slices' flops about 21 ps ahead
 of the top's and the eight pins up to 20 ps apart, which the memory
-controllers' readys into the slices could not afford. After the tree, each
-slice's clock pin therefore gets a buffer of its own, and the pins that the
-clock still reaches early get more, until all eight lie within 8 ps of the
-latest. The last buffer of each pin then takes the size (BUFx2 to BUFx12f)
-that brings the pin nearest its target, which aligns the pins in steps of 2 to
-5 ps instead of one buffer's 16 ps. The target is the latest pin, which
-clocks the slices' registers together with the top's (run T13). The slice's
+controllers' readys into the slices could not afford. After the tree, the
+pins aim at a target taken from the top's own registers: their mean arrival
+less the 316 ps by which a slice's registers follow its clock pin on average
+(slow corner, measured flat on slice run S20), or the latest pin where that
+lies later, since a buffer can only delay a pin. A pin more than 4 ps short of
+the target gets buffers of its own until it lies within 8 ps of it, and the
+last buffer then takes the size (BUFx2 to BUFx12f) that brings the pin nearest
+the target, in steps of 2 to 5 ps instead of one buffer's 16 ps. A target at
+or a fixed step after the latest pin did not carry from one tree to the next:
+it left the slices' registers 20 ps before the top's in run T16 and 36 ps
+after them in run T19; with the target from the mean they are 3.9 ps after
+(run T20, flat timing). The slice's
 flow holds clock paths to 75 ps of slew at the slow corner, for sign-off's
 60 ps at the typical one.
 
@@ -685,7 +690,10 @@ earlier, the offset taken between the two registers' means, and then get buffers
 the control registers' mean lies within 10 ps of the core registers'. The
 divider's data loads that are core registers (``ctl_phase`` and the next flop
 of its scan chain) get buffers, which repair may not remove, until their hold
-slack at the fast corner is 15 ps. Skew and insertion
+slack at the fast corner is 15 ps. The divider's scan link gets a buffer beside
+the divider first: once the chains are reordered by clock leaf, the link may
+reach a flop far off, and in run T19 its wire loaded the control clock's
+source with 58.9 fF and clocked the control registers 400 ps later. Skew and insertion
 at each level are measured by the project's clock report (see the run
 records).
 

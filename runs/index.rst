@@ -370,3 +370,43 @@ A dash means the stage does not give the figure.
      - -
      - 0
      - -
+   * - `T18 <t18_t21_abstract_clocks.rst>`__
+     - eecaa2c (first abstract)
+     - top
+     - detailed route; abstract closed to M5 with pin windows
+     - -
+     - -
+     - -
+     - -
+     - 11,533
+     - -
+   * - `T19 <t18_t21_abstract_clocks.rst>`__
+     - eecaa2c with SLICE_CLOCK_LATER_PS = 24
+     - top
+     - ECO; mended abstract; flat func setup -62.3 ps (router's parasitics)
+     - -31.37 (ECO, with output margin)
+     - -70.24
+     - +0.98 (ECO)
+     - 7,504
+     - 0
+     - 634.176 x 309.96 um
+   * - `T20 <t18_t21_abstract_clocks.rst>`__
+     - ac3478d
+     - top
+     - ECO; slice pins aimed from the top's mean; flat func setup -1.2 ps, hold +8.1 ps (router's parasitics)
+     - +6.10 (ECO, with output margin)
+     - 0
+     - +2.11 (ECO)
+     - 8,112
+     - 0
+     - 634.176 x 309.96 um
+   * - `T21 <t18_t21_abstract_clocks.rst>`__
+     - eecaa2c
+     - top
+     - ECO of T20 without the slices' extra hold uncertainty; not kept
+     - -75.93 (ECO)
+     - -2,493.69
+     - +2.30 (ECO)
+     - -
+     - -
+     - -
