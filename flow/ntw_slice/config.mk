@@ -75,6 +75,7 @@ export SCAN_CHAIN_COUNT = 8
 export POST_FLOORPLAN_TCL            = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/common/port_buffers.tcl
+export PRE_GLOBAL_ROUTE_TCL          = $(PROJECT_ROOT)/flow/common/clock_net_lengths.tcl
 
 # Repair margins
 # Hold inside a block reads a few ps worse in flat timing than alone.
