@@ -63,7 +63,8 @@ slice-synth: $(SLICE_NETLIST) $(SLICE_NETLIST_SDC)
 SLICE_STAMPS = $(SLICE_WORK)/stamps
 SLICE_FLOW_INPUTS = $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_LAYOUT_SDC) $(sort $(wildcard $(PROJECT_ROOT)/flow/ntw_slice/*.tcl)) \
                     $(addprefix $(PROJECT_ROOT)/flow/common/, \
-                        scan_swap.tcl scan_stitch.tcl scan_leaf_order.tcl port_buffers.tcl pre_cts.tcl post_cts.tcl pre_final.tcl)
+                        scan_swap.tcl scan_stitch.tcl scan_leaf_order.tcl port_buffers.tcl pre_cts.tcl post_cts.tcl pre_final.tcl \
+                        clock_net_lengths.tcl)
 
 $(SLICE_STAMPS)/synth.sha: FORCE
 	$(PROJECT_ROOT)/scripts/stamp.sh $@ $(SLICE_RTL) $(SLICE_SDC) $(PROJECT_ROOT)/tools/synth.tcl
