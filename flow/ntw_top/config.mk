@@ -64,6 +64,11 @@ export STRAP_EDGE_CLEARANCE = 0.54
 export SCAN_CHAIN_COUNT = 4
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/ntw_top/post_global_place.tcl
+# Clock nets bounded near their span in global routing, as in the slice: in
+# the top's rebuild on the slice's first rebuilt views, leaf nets of the core
+# tree were routed up to 5.5 times their span (clknet_15_1__f_clk_core 244 um
+# for 72 um), and the routed tree had up to 93 ps of skew on paths 62 um long.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/clock_net_lengths.tcl
 
 # Placement
 # Every port gets a buffer. Left to itself, the router buffers no port whose
@@ -102,11 +107,11 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # About 21 ps at the slow corner into a slice's clock pin
 export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
-# The slices' registers take their clock 316 ps after the slice's clock pin on
-# average at the slow corner (flat timing of slice run S20 in runs T16 and T19:
-# 724.1 - 407.7 and 783.1 - 466.6 ps). The pins aim that much ahead of the
-# top's registers' mean.
-export SLICE_CLOCK_INSERTION_PS = 316
+# The slices' registers take their clock 343 ps after the slice's clock pin on
+# average at the slow corner (slice run S21, its routed database on the
+# router's parasitics; 316 ps for run S20 in the flat timing of runs T16 and
+# T19). The pins aim that much ahead of the top's registers' mean.
+export SLICE_CLOCK_INSERTION_PS = 343
 export SLICE_CLOCK_FINE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
     BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The control clock's divider moves up the core tree and gets buffers of about
