@@ -39,3 +39,12 @@ set_input_delay {*}$core -max [expr {0.45 * $period}] [get_ports mc_rd_ready]
 # which the router leaves out, and read 0.7 ps at scan_in[6] where the ECO had
 # aimed at 10 ps (run S19). Repair here sees these inputs arrive 10 ps early.
 set_input_delay {*}$core -min -10 [get_ports scan_in*]
+
+# Hold aim on the read completions from the memory controller
+# The completion data, id and valid go from the top's pins through a port
+# buffer at the top straight to the slice's input registers, most of them
+# behind the completion clock gate. Flat timing counts their budget from the
+# register nearest the mean over both levels, and read them 6.9 ps worse than
+# the slice alone (-2.9 ps at the fast corner on the router's parasitics in
+# every slice, runs S21 and T22). Repair here sees them arrive 10 ps early.
+set_input_delay {*}$core -min -10 [get_ports mc_rdc_*]
