@@ -107,11 +107,12 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # About 21 ps at the slow corner into a slice's clock pin
 export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
-# The slices' registers take their clock 343 ps after the slice's clock pin on
-# average at the slow corner (slice run S21, its routed database on the
-# router's parasitics; 316 ps for run S20 in the flat timing of runs T16 and
-# T19). The pins aim that much ahead of the top's registers' mean.
-export SLICE_CLOCK_INSERTION_PS = 343
+# The slices' registers take their clock 325 ps after the slice's clock pin on
+# average at the slow corner (flat timing of slice run S21 in run T22 on the
+# router's parasitics: 804.8 - 479.3 ps; 316 ps for run S20 in runs T16 and
+# T19). The slice alone reads 343 ps, since its constraints drive the clock
+# port from a BUFx4. The pins aim that much ahead of the top's registers' mean.
+export SLICE_CLOCK_INSERTION_PS = 325
 export SLICE_CLOCK_FINE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
     BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The control clock's divider moves up the core tree and gets buffers of about
