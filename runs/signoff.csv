@@ -1,17 +1,17 @@
 name,figure,value
-ntw_slice,cell_area_um2,6078.27
+ntw_slice,cell_area_um2,6127.55
 ntw_slice,core_area_um2,16509.2
 ntw_slice,die_area_um2,16666.5
 ntw_slice,excepted_endpoints,4
 ntw_slice,exceptions,8
-ntw_slice,hold_slack_ns,0.008709
+ntw_slice,hold_slack_ns,0.009472
 ntw_slice,max_delays_ns,0.4717
 ntw_slice,period_ns,0.9434
-ntw_slice,power_mw,55.7789
-ntw_slice,setup_slack_ns,0.007481
+ntw_slice,power_mw,56.9417
+ntw_slice,setup_slack_ns,0.02098
 ntw_slice,synth_cells,27994
 ntw_slice,timed_endpoints,35624
-ntw_slice,wire_length_um,370925
+ntw_slice,wire_length_um,366486
 ntw_top,bench_hit_invalidate_cycles,7
 ntw_top,bench_ingress_lines_per_kcycle,1000
 ntw_top,bench_passthrough_cycles,3
