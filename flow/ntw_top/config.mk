@@ -107,12 +107,15 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # About 21 ps at the slow corner into a slice's clock pin
 export SLICE_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
 export SLICE_CLOCK_LEVEL_PS = 8
-# The slices' registers take their clock 325 ps after the slice's clock pin on
-# average at the slow corner (flat timing of slice run S21 in run T22 on the
-# router's parasitics: 804.8 - 479.3 ps; 316 ps for run S20 in runs T16 and
-# T19). The slice alone reads 343 ps, since its constraints drive the clock
-# port from a BUFx4. The pins aim that much ahead of the top's registers' mean.
-export SLICE_CLOCK_INSERTION_PS = 325
+# The pins aim this much ahead of the top's registers' mean. The slice alone
+# takes its clock 343 ps after its pin on average at the slow corner (slice run
+# S21 behind the BUFx4 that its constraints put on the clock port), and 325 ps
+# in the flat timing of run T22 (804.8 - 479.3 ps on the router's
+# parasitics). The write readys run from the top's pins straight into the
+# slices, and their hold decides the aim: at 325 (run T23) the ECO padded
+# mc2_wr_ready with 158 ps of buffers and ended at -48.4 ps; at 343 on the
+# same placement and tree (run T24) it ended at -17.5 ps.
+export SLICE_CLOCK_INSERTION_PS = 343
 export SLICE_CLOCK_FINE_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
     BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # The control clock's divider moves up the core tree and gets buffers of about
