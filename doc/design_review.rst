@@ -14,7 +14,8 @@ LR-9 are the findings of a reading of the signed-off layout (runs S14 and T12)
 against the specification, and FP-1 to FP-10 those of a second review of the
 plan sections that changed with them (slice outline, spine and pass-through,
 clock trees, scan, power), checked the same way against the requirements
-alone. No requirement was eased.
+alone. Rows RB-1 to RB-3 are what the release's rebuild from an empty build
+folder showed (runs S21 to T24). No requirement was eased.
 
 Severity is high for a fault that corrupts data or coherence or misses a
 requirement outright, and medium for one that takes away margin or gives a
@@ -387,3 +388,35 @@ wrong figure.
      - Each fault is a test input in ``tests/cases/``; 17 are judged by
        sign-off's faults check, flat timing's by make alone.
      - sign-off's ``faults`` check (4 at the slice, 13 at the top)
+   * - RB-1
+     - A clock net below the slice's ingress data clock gate, one buffer to
+       four along the crowded pin edge, was routed 310 um for a span of
+       109 um; 361 ingress registers then missed hold by up to 55 ps in
+       sign-off, while the flow's ECO read hold met.
+     - high
+     - Before global routing, each clock net of both levels is bounded to
+       1.25 times its pins' span and at least the span plus 20 um
+       (*Specification*, section "Clock trees").
+     - slice runs S21 and S22 (sign-off slack and clocks pass)
+   * - RB-2
+     - With both corners loaded, the flow takes as the port budgets'
+       reference a register near the mean of both corners, which at the fast
+       corner can lie far from that corner's mean (238.5 against 179.0 ps in
+       the slice's first rebuild), so the flow's hold at the ports differs
+       from sign-off's, which times one corner at a time.
+     - medium
+     - Not mended in the flow. Sign-off judges each level one corner at a
+       time, and the miss that the difference hid was mended at its cause
+       (RB-1). Listed in the README's open items.
+     - sign-off's ``slack`` check of each level
+   * - RB-3
+     - The memory controllers' write readys run from the top's pins straight
+       into the slices. At the fast corner the slice's model wants a ready
+       139.7 ps after its clock pin for hold, so the top pads it with about
+       70 ps of delay cells, and at the slow corner the same path misses
+       setup (-24.4 ps flat on the router's parasitics, run T24).
+     - medium
+     - Open: the window between the slice's hold arc and the top's 35%
+       input budget has to widen, in the slice or in the budgets; the slices'
+       clock aim only moves the miss between setup and hold (run T23).
+     - flat timing (``signoff/pending``, row ``flat_timing_func``)

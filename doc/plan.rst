@@ -665,16 +665,19 @@ are clocked with the top's own. That left the slices' flops about 21 ps ahead
 of the top's and the eight pins up to 20 ps apart, which the memory
 controllers' readys into the slices could not afford. After the tree, the
 pins aim at a target taken from the top's own registers: their mean arrival
-less the 316 ps by which a slice's registers follow its clock pin on average
-(slow corner, measured flat on slice run S20), or the latest pin where that
-lies later, since a buffer can only delay a pin. A pin more than 4 ps short of
+less 343 ps, the slice's own mean insertion from its clock pin at the slow
+corner (slice run S21; run S20 had 316 ps), or the latest pin where that lies
+later, since a buffer can only delay a pin. A pin more than 4 ps short of
 the target gets buffers of its own until it lies within 8 ps of it, and the
 last buffer then takes the size (BUFx2 to BUFx12f) that brings the pin nearest
 the target, in steps of 2 to 5 ps instead of one buffer's 16 ps. A target at
 or a fixed step after the latest pin did not carry from one tree to the next:
 it left the slices' registers 20 ps before the top's in run T16 and 36 ps
 after them in run T19; with the target from the mean they are 3.9 ps after
-(run T20, flat timing). The slice's
+(run T20) and 3.8 ps before (run T24, flat timing). The aim decides the hold
+window of the memory controllers' write readys, which run from the top's pins
+straight into the slices: aimed 18 ps later (325 ps, run T23), the top padded
+them with up to 158 ps of delay cells and missed setup by 48 ps. The slice's
 flow holds clock paths to 75 ps of slew at the slow corner, for sign-off's
 60 ps at the typical one.
 
@@ -696,6 +699,15 @@ reach a flop far off, and in run T19 its wire loaded the control clock's
 source with 58.9 fF and clocked the control registers 400 ps later. Skew and insertion
 at each level are measured by the project's clock report (see the run
 records).
+
+The tree builder balances on straight wires, so a clock net that global
+routing takes round congestion is skew that nothing after it sees. Before
+global routing, at both levels, each clock net is bounded to 1.25 times its
+pins' span, and at least the span plus 20 um
+(``flow/common/clock_net_lengths.tcl``). Without it, the net under the
+slice's ingress data clock gate ran 310 um for a span of 109 um round the
+congestion by the pin edge, and 361 ingress registers missed hold by up to
+55 ps (first rebuild of run S20's flow).
 
 Resets
 ======
@@ -824,7 +836,7 @@ becomes 13.824 um narrower and 1.08 um lower.
    :width: 600
    :alt: The slice: two bias-cache SRAMs by the spine edge, four write-buffer register files by the memory edge
 
-   The slice of run S20, drawn by ``make pictures`` without wires: the
+   The slice of run S22, drawn by ``make pictures`` without wires: the
    bias-cache ways by the spine edge (top), the write-buffer register files
    with their channels by the memory edge (bottom), cells by unit.
 

@@ -410,3 +410,73 @@ A dash means the stage does not give the figure.
      - -
      - -
      - -
+   * - `S20 rebuilt <s21_t24_clean_rebuild.rst>`__
+     - ad89109
+     - slice
+     - clean rebuild of S20's flow: another clock tree (348 to 360 ps); sign-off timing FAIL, stopped after it
+     - -15.7 (sign-off)
+     - -
+     - -55.1 (sign-off)
+     - 5,343
+     - -
+     - -
+   * - `T20 rebuilt <s21_t24_clean_rebuild.rst>`__
+     - ad89109
+     - top
+     - ECO on the rebuilt slice; registers at 846 ps
+     - -40.08 (ECO)
+     - -
+     - +2.10 (ECO)
+     - -
+     - 0
+     - 634.176 x 309.96 um
+   * - `S21 <s21_t24_clean_rebuild.rst>`__
+     - f0c3585
+     - slice
+     - clock nets bounded in global routing; sign-off of slack, clocks and electrical: PASS
+     - +19.9 (sign-off)
+     - 0
+     - +3.7 (sign-off)
+     - 5,343
+     - 0
+     - 145.584 x 114.48 um
+   * - `T22 <s21_t24_clean_rebuild.rst>`__
+     - 3421e60
+     - top
+     - ECO on S21; flat func setup +5.6 ps, hold -2.9 ps (router's parasitics)
+     - -4.32 (ECO, with output margin)
+     - -
+     - +2.03 (ECO)
+     - -
+     - 0
+     - 634.176 x 309.96 um
+   * - `S22 <s21_t24_clean_rebuild.rst>`__
+     - 007069a
+     - slice
+     - read completions' hold aim; GDS and whole sign-off: SIGNOFF PASS (29 passed)
+     - +21.0 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 5,565
+     - 0
+     - 145.584 x 114.48 um
+   * - `T23 <s21_t24_clean_rebuild.rst>`__
+     - 4a5bf23
+     - top
+     - ECO on S22, slice pins aimed 325 ps ahead; not kept
+     - -48.40 (ECO, with output margin)
+     - -
+     - +2.21 (ECO)
+     - -
+     - 0
+     - 634.176 x 309.96 um
+   * - `T24 <s21_t24_clean_rebuild.rst>`__
+     - a5a8f46
+     - top
+     - ECO on S22, slice pins aimed 343 ps ahead; flat func setup -24.4 ps, hold +6.3 ps (router's parasitics); whole sign-off (see record)
+     - -17.47 (ECO, with output margin)
+     - -129.3 (ECO)
+     - +1.69 (ECO)
+     - 6,985
+     - 0
+     - 634.176 x 309.96 um
