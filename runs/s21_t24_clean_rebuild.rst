@@ -135,7 +135,29 @@ ready with 70 ps of delay cells (three ``HB1xp67``) on a wire of 5 um::
     fast: u_slice6/clk_core at 291.5 ps, + 14.0 uncertainty + 139.7 hold = 445.2 ps; ready arrives 447.7 ps
     slow: ready 330.2 ps after the reference at 809.7 ps, + 94.5 ps of cells = 1235.4 ps; required 1228.0 ps
 
-T22 met the same path (+5.6 ps flat) on its own tree. Aiming the slices later
+So the top's cells between the pin and the slice may take at most 88.1 ps at
+the slow corner and must take at least 36.4 ps at the fast one (32.4 ps with
+sign-off's 10 ps of hold uncertainty in place of the ECO's 14), a ratio of
+2.4; the port buffer and the two hold cells the repair chose take 94.5 and
+38.4 ps, a ratio of 2.46. A run of the same database with the fast corner
+alone takes the same reference register (408.8 ps), so this is not the
+difference between one corner and two that hid the slice's miss (RB-2).
+A trial ECO on T24's routed database barred the hold cells (HB*) so that
+repair would pad the readys with plain buffers; it ended at -28.1 ps, with
+``mc6_wr_ready`` at -28.4 ps behind 119.0 ps of cells, so the step was not
+kept. T22 met the same path (+5.6 ps flat) on its own tree.
+
+Sign-off of T24 found all 79 setup misses on core-clock inputs (below). Its
+slow corner took ``u_ingress.pair_line[45]`` at 828.5 ps as the budgets'
+reference, where the flow, with both corners loaded, had taken
+``u_ingress.u_port.out_data[403]`` at 809.7 ps, so each input had 18.8 ps
+less in sign-off than in the ECO (RB-2). A second trial ECO on T24's routed
+database gave the registers and slice clock pins behind the core-clock
+inputs that lead as extra setup uncertainty (17.9 ps on the routed database,
+1,878 clock pins). Its rounds ended at -35.2 ps, and flat timing read -36.9
+ps on 243 endpoints (top alone -35.4 ps, against -28.1 ps for T24): the other
+paths into those registers and slices paid the same 17.9 ps. It was not kept;
+the layout carried forward is T24. Aiming the slices later
 buys setup there and costs the same in hold (T23), so the window itself, set
 by the slice's hold arc and the top's 35% input budget, is what a later
 release has to widen, in the slice or in the budgets.
@@ -147,3 +169,32 @@ All runs of this record were built on 6 threads (slice) and 8 (top). The
 release clone's slice, built from the same commit in another folder while
 other runs shared the machine, equalled S22 byte for byte (final DEF,
 netlist, Liberty and abstract).
+
+Sign-off of S22 and T24
+-----------------------
+
+Whole sign-off of S22 (``signoff run signoff/ntw_slice.toml -j 6 --record``,
+17 minutes), and again with the release bars from the release clone's build
+of the same commit, whose layout equalled S22 byte for byte::
+
+    SIGNOFF PASS ntw_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ntw_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels   (--release)
+    figures: die_area_um2=16666 cell_area_um2=6127.6 power_mw=56.942 setup_slack_ns=0.02098 hold_slack_ns=0.009472
+
+Whole sign-off of T24 (``signoff run signoff/ntw_top.toml -j 8 --record``, 60
+minutes, beside other runs)::
+
+    FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.027375 ns (at least 0), mc3_wr_ready to u_slice3/mc_wr_ready; 79 of 21934 endpoints miss, by 0.6032 ns in all
+    OPEN  routing      rules/Lef58EolKeepOut/M5: 3888 markers, such as _08468_ and inst:u_slice6 at 395.424 190.313 um
+    FAIL  clocks       fail pending/port_skew/func/*/clk_core: nothing fails under the pending row: remove the row
+    FAIL  drc          fail pending/rule/M2.S.6: nothing fails under the pending row: remove the row
+    figures: setup_slack_ns=-0.027375 hold_slack_ns=0.007021 power_mw=503.95 cell_area_um2=6827.8
+    SIGNOFF FAIL ntw_top (not signed off): 26 passed; failed: drc, slack, clocks; open: routing; not applicable: frozen, antenna, rebuilt, record
+
+The port register skew and the M2 corner-spacing marker of T16 are gone, so
+their pending rows were removed; the run's clocks and drc checks failed only
+on those stale rows. The 79 setup misses are all core-clock inputs: the eight
+write readys, ``ing_data`` (-19.9 ps), ``pt_in_data`` (-18.0 ps),
+``drd_addr`` (-14.6 ps), ``inv_ready`` (-10.3 ps), ``drd_id`` and
+``ing_addr``.
