@@ -194,7 +194,7 @@ minutes, beside other runs)::
 
 The port register skew and the M2 corner-spacing marker of T16 are gone, so
 their pending rows were removed; the run's clocks and drc checks failed only
-on those stale rows. The 79 setup misses are all core-clock inputs: the eight
-write readys, ``ing_data`` (-19.9 ps), ``pt_in_data`` (-18.0 ps),
+on those stale rows. The 79 setup misses are all core-clock inputs: six of the
+eight write readys (``mc4_wr_ready`` and ``mc5_wr_ready`` meet), ``ing_data`` (-19.9 ps), ``pt_in_data`` (-18.0 ps),
 ``drd_addr`` (-14.6 ps), ``inv_ready`` (-10.3 ps), ``drd_id`` and
 ``ing_addr``.
