@@ -156,8 +156,48 @@ database gave the registers and slice clock pins behind the core-clock
 inputs that lead as extra setup uncertainty (17.9 ps on the routed database,
 1,878 clock pins). Its rounds ended at -35.2 ps, and flat timing read -36.9
 ps on 243 endpoints (top alone -35.4 ps, against -28.1 ps for T24): the other
-paths into those registers and slices paid the same 17.9 ps. It was not kept;
-the layout carried forward is T24. Aiming the slices later
+paths into those registers and slices paid the same 17.9 ps. A third trial
+moved only the core-clock inputs' budgets by the same lead (their
+``set_input_delay -max`` set again, with the same reference, in the ECO's
+constraints). Its rounds ended at -34.8 ps, and flat timing on the router's
+parasitics read -40.6 ps on 167 endpoints (top alone -38.7 ps), the worst at
+``mc2_wr_ready``: the readys that no cell choice can fit take the repair's
+rounds, and the other inputs gained too little. Neither was kept; the layout
+carried forward is T24.
+
+.. list-table:: ECO variants on T24's routed database (flat timing on the router's parasitics, ps)
+   :header-rows: 1
+
+   * - ECO
+     - ECO's last round
+     - Flat func setup
+     - Top alone
+     - Flat func hold
+   * - T24 as committed
+     - -17.5
+     - -24.4 (149 endpoints)
+     - -28.1
+     - +6.3
+   * - without the slices' extra hold uncertainty
+     - -16.5
+     - not run
+     - not run
+     - not run
+   * - hold cells (HB*) barred
+     - -28.1
+     - not run
+     - -28.4 at ``mc6_wr_ready`` (the ECO's own timing)
+     - not run
+   * - inputs' registers and slice pins with 17.9 ps more setup uncertainty
+     - -35.2
+     - -36.9 (243 endpoints)
+     - -35.4
+     - +6.0
+   * - inputs' budgets moved by 17.9 ps
+     - -34.8
+     - -40.6 (167 endpoints)
+     - -38.7
+     - +6.2 Aiming the slices later
 buys setup there and costs the same in hold (T23), so the window itself, set
 by the slice's hold arc and the top's 35% input budget, is what a later
 release has to widen, in the slice or in the budgets.
