@@ -186,7 +186,7 @@ carried forward is T24.
    * - hold cells (HB*) barred
      - -28.1
      - not run
-     - -28.4 at ``mc6_wr_ready`` (the ECO's own timing)
+     - not run
      - not run
    * - inputs' registers and slice pins with 17.9 ps more setup uncertainty
      - -35.2
