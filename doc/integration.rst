@@ -451,7 +451,9 @@ comes from a dedicated bump above the sensor, at the one site of the VDD and
 of the VSS bump grid that falls on the sensor, and the two are never joined to
 VDD and VSS. The chip must provide these two bumps and keep the supply clean.
 The static drop on VDDA and VSSA is held to 1.6% inside the top, like the core
-rails; run T24 read 0.064% on VDDA (0.45 mV) and 0.029% on VSSA (0.20 mV).
+rails; run T24 read 0.064% on VDDA (0.45 mV) and 0.029% on VSSA (0.20 mV),
+taking the sensor's straps under each bump as its source points (6 for VDDA,
+4 for VSSA).
 
 The sensor's centre is at x = 393.2 um, y = 154.98 um from the block's
 lower left corner. Inside the block no cell lies within 10 um of it (the

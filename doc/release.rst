@@ -10,11 +10,14 @@ Release run
 ===========
 
 The release is the commit that carries these notes, tagged ``v1.0``. Its
-databases are those of slice run S20 and top run T16, built from the flow of
-commit 74c205f (the later commits change checks, constraints of the sign-off
-configuration and documents, not the flow's inputs). ``make signoff`` was not
-run as one command: its steps were run one by one on one build folder, and
-neither level's sign-off ran with the release bars (*Sign-off*).
+databases are those of slice run S22 and top run T24, rebuilt from an empty
+build folder from the flow of commits 007069a (slice) and a5a8f46 (top); the
+later commits change records, documents and the pending list, not the flow's
+inputs. ``make signoff`` was not run as one command: a clean clone ran its
+builds and the release-bar sign-off runs, and a build of the same commits,
+whose final DEF, netlist, Liberty and abstract equalled the clone's byte for
+byte, ran the sign-off runs with ``--record``, the project's own checks and
+``make handoff`` (*Sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -22,17 +25,20 @@ neither level's sign-off ran with the release bars (*Sign-off*).
 
    * - Level
      - Result
-   * - slice (S20)
-     - SIGNOFF PASS, 29 checks passed: +7.5 ps setup, +8.7 ps hold, 0.31%
-       static drop, 16,666 um2, 51.5% of the rows
-   * - top (T16)
-     - not signed off: timing (+6.3 ps setup, +4.0 ps hold), LVS, power,
-       drop (1.20%) and the rest pass; the port register skew (3 registers,
-       up to 1.8 ps over), DRC (one M2 marker at a slice's pin edge) and the
-       routing check (end-of-line keep-out on M5 at the slices' pins) fail
+   * - slice (S22)
+     - SIGNOFF PASS with the release bars, 30 checks passed: +21.0 ps setup,
+       +9.5 ps hold, 0.31% static drop, 16,666 um2, 51.8% of the rows
+   * - top (T24)
+     - not signed off: @TOP_RELEASE@ LVS, drop (1.22%), power
+       and 23 other checks pass; setup in ``func`` at the slow corner fails
+       by up to 27.4 ps on 79 core-clock input paths, and the routing check
+       stands open on 3,888 end-of-line keep-out markers at the slices' pin
+       rows; DRC and the clock checks find nothing but two stale pending rows
+       of run T16, now removed
    * - flat timing
-     - functional setup -22.5 ps at the top's outputs; hold and shift mode
-       pass
+     - functional setup -22.7 ps on 116 endpoints, the worst at
+       ``ing_data[46]`` and ``mc3_wr_ready`` (sign-off's parasitics); hold
+       and shift mode pass
 
 Views handed over
 =================
@@ -59,7 +65,7 @@ it (*Integration notes*, section "Hand-off views").
      - each level, SPEF at the slow and fast extraction corners
    * - SDC
      - each level, ``func`` and ``shift``, one file a corner, with numbers in
-       place of the installed helpers and every exception's reason
+       place of the installed Tcl procedures and every exception's reason
    * - Sensor views
      - ``views/thermal_sensor.lef`` and its Liberty, as the top read them
 
@@ -69,11 +75,15 @@ Open items
 Each is listed with its cause in the README ("Open items") and, where a check
 still fails, in ``signoff/pending``:
 
-- the top's port register skew, DRC and routing checks, and a whole sign-off of
-  the top with the corrected crossing list and drop sources;
-- flat functional setup at the top's outputs, for which the slices' clock pins
-  would be aimed about 24 ps later (trial run T17: -21.6 ps on one output);
-- ``make signoff`` as one command, with the release bars.
+- the top's setup on its core-clock inputs, for which the flow's timing of
+  both corners at once takes a budget reference 18.8 ps before sign-off's at
+  the slow corner, and the memory controllers' write readys, whose window
+  between the slice's hold arc and the top's input budget is narrower than
+  the top's hold padding;
+- the routing check's end-of-line markers where the top's M5 wires end on the
+  slices' pins against the abstract's obstruction;
+- flat functional setup on 116 endpoints, the worst at the same inputs;
+- ``make signoff`` as one command.
 
 How to rebuild
 ==============
@@ -83,7 +93,7 @@ sign-off command installed::
 
     make signoff SIGNOFF_CORES=12
 
-It rebuilds both levels (about 15 minutes for the slice and 35 for the top on
-8 threads on this machine), runs both sign-offs,
+It rebuilds both levels (about 10 minutes for the slice on 6 threads and 15
+for the top on 8 on this machine), runs both sign-offs,
 writes the hand-off views and runs the project's own checks. ``build/`` may be
 a link to a cache folder.

@@ -453,7 +453,7 @@ A dash means the stage does not give the figure.
    * - `S22 <s21_t24_clean_rebuild.rst>`__
      - 007069a
      - slice
-     - read completions' hold aim; GDS and whole sign-off: SIGNOFF PASS (29 passed)
+     - read completions' hold aim; GDS and whole sign-off: SIGNOFF PASS (29 passed; 30 with the release bars)
      - +21.0 (sign-off)
      - 0
      - +9.5 (sign-off)
@@ -473,7 +473,7 @@ A dash means the stage does not give the figure.
    * - `T24 <s21_t24_clean_rebuild.rst>`__
      - a5a8f46
      - top
-     - ECO on S22, slice pins aimed 343 ps ahead; flat func setup -24.4 ps, hold +6.3 ps (router's parasitics); whole sign-off (see record)
+     - ECO on S22, slice pins aimed 343 ps ahead; whole sign-off FAIL: setup -27.4 ps on 79 inputs, routing open (3,888 markers); flat func setup -22.7 ps, hold +2.9 ps (sign-off's parasitics)
      - -17.47 (ECO, with output margin)
      - -129.3 (ECO)
      - +1.69 (ECO)

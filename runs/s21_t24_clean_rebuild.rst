@@ -13,13 +13,8 @@ Synthesis, floorplan and placement repeat exactly at a fixed thread count (two
 slice builds from the same commit gave the same netlist and the same placed
 database, byte for byte), but the clock tree of this first rebuild was not
 S20's. The slice's tree came out at 348.5 to 360.2 ps of insertion with 11.7 ps
-of skew before routing, where S20's clock report had read 274 to 339 ps and 65
-ps::
-
-    [INFO CTS-0911] The tree is balanced: 54 ps are kept back for what cells, legalizing and routing may add ... which takes up the limit of 35 ps.
-    [INFO CTS-0901]  Latency 348.5 - 360.2 ps, skew 11.7 ps, largest slew at a register 43.6 ps, wire 22679 um
-
-and the top's registers took their clock at 846.1 ps on average, against
+of skew before routing (the tree step's own report; 22,679 um of clock wire),
+where S20's clock report had read 274 to 339 ps and 65 ps, and the top's registers took their clock at 846.1 ps on average, against
 748.1 ps in T20. The cause of the difference was not found; the tools report
 the same versions as before (``tools/README.rst``). Sign-off of that slice
 failed (whole run, stopped after the timing checks)::
@@ -111,9 +106,8 @@ path of 5 um), and ended at -48.4 ps::
     scan_slice_out[16]         u_slice2/clk_core             -48.1 ps
     u_ingress.pair_data[529]   u_ingress.u_port.out_data[17] -42.4 ps, clock skew -54.6 ps
 
-T24 returns to 343 ps on S22.
-T24 keeps T23's placement and tree (its registers at 788.0 ps) and aims the
-pins at 445.0 ps. Its ECO ended at -17.5 ps with the 32 ps output margin of
+T24 returns to 343 ps on S22. It keeps T23's placement and tree (its
+registers at 788.0 ps) and aims the pins at 445.0 ps. Its ECO ended at -17.5 ps with the 32 ps output margin of
 the layout constraints, on ``scan_slice_out[16]`` from slice 2; the worst
 paths without that margin were the write readys into slices 6 and 3 (-7.4 and
 -7.2 ps) and the device-read id into slice 4 (-7.4 ps). The same ECO without
@@ -141,7 +135,8 @@ sign-off's 10 ps of hold uncertainty in place of the ECO's 14), a ratio of
 2.4; the port buffer and the two hold cells the repair chose take 94.5 and
 38.4 ps, a ratio of 2.46. A run of the same database with the fast corner
 alone takes the same reference register (408.8 ps), so this is not the
-difference between one corner and two that hid the slice's miss (RB-2).
+difference between one corner and two that hid the slice's miss (*Design
+review*, the row on the port budgets' reference).
 A trial ECO on T24's routed database barred the hold cells (HB*) so that
 repair would pad the readys with plain buffers; it ended at -28.1 ps, with
 ``mc6_wr_ready`` at -28.4 ps behind 119.0 ps of cells, so the step was not
@@ -151,13 +146,14 @@ Sign-off of T24 found all 79 setup misses on core-clock inputs (below). Its
 slow corner took ``u_ingress.pair_line[45]`` at 828.5 ps as the budgets'
 reference, where the flow, with both corners loaded, had taken
 ``u_ingress.u_port.out_data[403]`` at 809.7 ps, so each input had 18.8 ps
-less in sign-off than in the ECO (RB-2). A second trial ECO on T24's routed
+less in sign-off than in the ECO (*Design review*, the same row). A second
+trial ECO on T24's routed
 database gave the registers and slice clock pins behind the core-clock
-inputs that lead as extra setup uncertainty (17.9 ps on the routed database,
+inputs that offset as extra setup uncertainty (17.9 ps on the routed database,
 1,878 clock pins). Its rounds ended at -35.2 ps, and flat timing read -36.9
 ps on 243 endpoints (top alone -35.4 ps, against -28.1 ps for T24): the other
 paths into those registers and slices paid the same 17.9 ps. A third trial
-moved only the core-clock inputs' budgets by the same lead (their
+moved only the core-clock inputs' budgets by the same offset (their
 ``set_input_delay -max`` set again, with the same reference, in the ECO's
 constraints). Its rounds ended at -34.8 ps, and flat timing on the router's
 parasitics read -40.6 ps on 167 endpoints (top alone -38.7 ps), the worst at
@@ -197,8 +193,9 @@ carried forward is T24.
      - -34.8
      - -40.6 (167 endpoints)
      - -38.7
-     - +6.2 Aiming the slices later
-buys setup there and costs the same in hold (T23), so the window itself, set
+     - +6.2
+
+Aiming the slices later buys setup there and costs the same in hold (T23), so the window itself, set
 by the slice's hold arc and the top's 35% input budget, is what a later
 release has to widen, in the slice or in the budgets.
 
@@ -207,8 +204,9 @@ Runs and thread counts
 
 All runs of this record were built on 6 threads (slice) and 8 (top). The
 release clone's slice, built from the same commit in another folder while
-other runs shared the machine, equalled S22 byte for byte (final DEF,
-netlist, Liberty and abstract).
+other runs shared the machine, equalled S22 byte for byte in its final DEF,
+netlist, Liberty and abstract, and the clone's top equalled T24 in its final
+DEF and netlist; the GDS files differ in a few hundred bytes of header.
 
 Sign-off of S22 and T24
 -----------------------
