@@ -29,12 +29,12 @@ byte, ran the sign-off runs with ``--record``, the project's own checks and
      - SIGNOFF PASS with the release bars, 30 checks passed: +21.0 ps setup,
        +9.5 ps hold, 0.31% static drop, 16,666 um2, 51.8% of the rows
    * - top (T24)
-     - not signed off: @TOP_RELEASE@ LVS, drop (1.22%), power
-       and 23 other checks pass; setup in ``func`` at the slow corner fails
+     - not signed off. With the release bars 29 checks pass, LVS, DRC, drop
+       (1.22%), power, clocks and the record among them, and the run's
+       figures equal those of the run with ``--record``; setup in ``func`` at the slow corner fails
        by up to 27.4 ps on 79 core-clock input paths, and the routing check
        stands open on 3,888 end-of-line keep-out markers at the slices' pin
-       rows; DRC and the clock checks find nothing but two stale pending rows
-       of run T16, now removed
+       rows, both open items that the release bars fail
    * - flat timing
      - functional setup -22.7 ps on 116 endpoints, the worst at
        ``ing_data[46]`` and ``mc3_wr_ready`` (sign-off's parasitics); hold

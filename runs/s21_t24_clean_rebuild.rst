@@ -230,6 +230,17 @@ minutes, beside other runs)::
     figures: setup_slack_ns=-0.027375 hold_slack_ns=0.007021 power_mw=503.95 cell_area_um2=6827.8
     SIGNOFF FAIL ntw_top (not signed off): 26 passed; failed: drc, slack, clocks; open: routing; not applicable: frozen, antenna, rebuilt, record
 
+The same layout from the release clone, with the release bars and the
+pending list without T16's rows (``signoff run signoff/ntw_top.toml -j 8
+--release``, 58 minutes)::
+
+    FAIL  slack        35 of 36 items passed
+    FAIL  routing      5 of 6 items passed   (the pending row's markers; open items fail under --release)
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF FAIL ntw_top (not signed off): 29 passed; failed: routing, slack; not applicable: frozen, antenna, rebuilt
+
 The port register skew and the M2 corner-spacing marker of T16 are gone, so
 their pending rows were removed; the run's clocks and drc checks failed only
 on those stale rows. The 79 setup misses are all core-clock inputs: six of the
