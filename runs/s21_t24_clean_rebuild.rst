@@ -247,3 +247,23 @@ on those stale rows. The 79 setup misses are all core-clock inputs: six of the
 eight write readys (``mc4_wr_ready`` and ``mc5_wr_ready`` meet), ``ing_data`` (-19.9 ps), ``pt_in_data`` (-18.0 ps),
 ``drd_addr`` (-14.6 ps), ``inv_ready`` (-10.3 ps), ``drd_id`` and
 ``ing_addr``.
+
+Release clone: hand-off views and own checks
+--------------------------------------------
+
+In the release clone, after both of its release-bar runs, ``make handoff``
+wrote both levels' views (14 files of the slice, 18 of the top, each manifest
+naming commit 1bea708 and its sign-off run), and ``make signoff-checks`` gave
+the same figures as on the record build::
+
+    check-scan: PASS, slice 8 chains of 1041 to 1042 flops, top 4 chains of 1788 to 1789 flops and 64 slice chains through its ports
+    check-xprop: PASS, rtl 0 of 122 unknown; gate 0 of 122 unknown
+    check-passthrough: PASS, rtl 3 cycles on all 560 bits; gate 3 cycles on all 560 bits
+    check_floorplan_routed slice: PASS; utilization_pct 51.3, aspect 1.272, slvt_pct 8.1
+    check_floorplan_routed top: PASS; channel_um 6.480 to 6.480, spine_um 70.200 to 70.200, slvt_pct 8.0
+    check_sensor: PASS; keep-out 0 cells (nearest 10.028 um), blocked 7 of 7
+    flat_timing func: FAIL; setup -22.7 ps, hold 2.9 ps
+    flat_timing shift: PASS; setup 205.3 ps, hold 6.0 ps
+    check-layout: 8 of 9 passed; failed: flat-timing:func
+
+Every ``-broken`` target failed its check on each planted fault, as it must.
