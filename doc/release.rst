@@ -14,7 +14,7 @@ databases are those of slice run S22 and top run T24, rebuilt from an empty
 build folder from the flow of commits 007069a (slice) and a5a8f46 (top); the
 later commits change records, documents and the pending list, not the flow's
 inputs. ``make signoff`` was not run as one command: a clean clone ran its
-builds and the release-bar sign-off runs, and a build of the same commits,
+builds, the release-bar sign-off runs, ``make handoff`` and the own checks, and a build of the same commits,
 whose final DEF, netlist, Liberty and abstract equalled the clone's byte for
 byte, ran the sign-off runs with ``--record``, the project's own checks and
 ``make handoff`` (*Sign-off*).
