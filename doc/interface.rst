@@ -655,15 +655,27 @@ the top. Its pins are reached only through the registers.
 
 ``en`` and ``sel`` are driven by ``clk_sens`` flops. SENS_CTRL.enable reaches
 ``en`` through a synchronizer, within four sensor cycles after the register
-write. ``sel`` is taken from SENS_CTRL.select when the synchronized enable
-rises, so software changes the select only while the enable is 0. A select
-written while the enable is 1 takes effect at the next enable.
+write when ``en`` has already followed the write before it. ``sel`` is taken
+from SENS_CTRL.select when the synchronized enable rises, so software changes
+the select only while the enable is 0. A select written while the enable is 1
+takes effect at the next enable.
+
+``en`` comes back to ``clk_ctrl`` through a synchronizer, and the enable toward
+the sensor changes only when the two agree. Every 0 written between two
+enables therefore reaches ``en``, however short it is. Two writes back to back
+that disable the sensor and enable it with a new select (SENS_CTRL = 0x00, then
+0x51) take ``en`` low for at least two sensor cycles, and high again with the
+new select within nine sensor cycles after the first write, or within 13 when
+``en`` had not yet followed the write before them.
 
 ``code`` is taken by a ``clk_sens`` flop in the first sensor cycle of each
 pulse of ``valid``, so ``valid`` must fall between two codes. Each such arrival
 crosses to ``clk_ctrl`` as a toggle through a synchronizer, and the control
 side then copies the held code into SENS_CODE. An arrival shows in SENS_CODE at
-most six ``clk_ctrl`` cycles after the sensor cycle that took it.
+most six ``clk_ctrl`` cycles after the sensor cycle that took it. After the
+enable is written from 0 to 1, codes that the sensor measured before it took
+the new select are dropped and not counted, so every arrival after that write
+carries the new select.
 
 
 Registers

@@ -72,9 +72,14 @@ from = ["u_registers.sensor_enable"]
 reason = "sensor enable from the control registers into the sensor clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_if.sensor_en"]
+reason = "the sensor side's enable returned to the control clock, which moves its own enable only when the two match"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_registers.sensor_select"]
-reason = "the sensor side takes the select when its synchronized enable rises, and software changes the select only while the enable is 0"
+reason = "the select toward the sensor is loaded only as the enable toward it rises, which needs the sensor side's enable returned as 0, and holds until that enable has been returned as 1 and then as 0 again; the sensor side takes it one sensor cycle after its synchronized enable rises"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,8 +1,10 @@
-// AXI4-Lite registers on the control clock. Writes and reads are handled one
-// at a time, and AW and W may come in either order. Slice status and counters
-// are read from core clock copies that are stable at every control edge. The
-// sensor code is copied once its toggle has passed the synchronizer, when the
-// held code has long been stable.
+// AXI4-Lite registers on the control clock. The port serves one write and one
+// read at a time, each on its own, and AW and W may come in either order.
+// Slice status and counters are read from core clock copies that are stable at
+// every control edge. The enable toward the sensor changes only after the
+// sensor side has returned its last level, so every 0 written between two
+// enables reaches the sensor, and a code counts only once the sensor side has
+// taken the new select.
 module ntw_registers (
   input  logic                                     clk,
   input  logic                                     rst_n,
@@ -41,6 +43,7 @@ module ntw_registers (
   // Sensor
   output logic                                     sensor_enable,
   output logic [2:0]                               sensor_select,
+  input  logic                                     sensor_enabled,
   input  logic [11:0]                              sensor_code_hold,
   input  logic                                     sensor_code_toggle
 );
@@ -72,6 +75,15 @@ module ntw_registers (
   logic                         rvalid_next;
   logic [11:2]                  read_address;
   logic [31:0]                  read_value;
+  logic                         sens_ctrl_enable;
+  logic [2:0]                   sens_ctrl_select;
+  logic                         sens_ctrl_write;
+  logic                         sens_ctrl_enable_next;
+  logic [2:0]                   sens_ctrl_select_next;
+  logic                         enabled_synced;
+  logic                         sensor_enable_next;
+  logic                         restart_pending;
+  logic                         select_wait;
   logic                         code_toggle_synced;
   logic                         code_toggle_seen;
   logic [11:0]                  sensor_code;
@@ -123,8 +135,8 @@ module ntw_registers (
       slice_bias_base <= '0;
       apply_request <= '0;
       apply_hold <= '0;
-      sensor_enable <= 1'b0;
-      sensor_select <= '0;
+      sens_ctrl_enable <= 1'b0;
+      sens_ctrl_select <= '0;
     end else begin
       apply_request <= '0;
       if (apply_hold != '0) begin
@@ -132,9 +144,9 @@ module ntw_registers (
       end
 
       if (write_now) begin
-        if (write_address == 10'h002 && write_strobe[0]) begin
-          sensor_enable <= write_data[0];
-          sensor_select <= write_data[6:4];
+        if (sens_ctrl_write) begin
+          sens_ctrl_enable <= write_data[0];
+          sens_ctrl_select <= write_data[6:4];
         end
         if (write_address == 10'h004 && write_strobe[0]) begin
           apply_request <= write_data[SLICES-1:0];
@@ -201,7 +213,7 @@ module ntw_registers (
     case (read_address[11:2])
       10'h000: read_value = ID_VALUE;
       10'h001: read_value = {16'h0000, empty_copy, ready_copy};
-      10'h002: read_value = {25'h0, sensor_select, 3'b000, sensor_enable};
+      10'h002: read_value = {25'h0, sens_ctrl_select, 3'b000, sens_ctrl_enable};
       10'h003: read_value = {sensor_count, 7'h00, sensor_arrived, 4'h0, sensor_code};
       default: read_value = '0;
     endcase
@@ -222,10 +234,46 @@ module ntw_registers (
     end
   end
 
-  // Sensor code
-  assign sensor_enable_rise = write_now && write_address == 10'h002 && write_strobe[0]
-                              && write_data[0] && !sensor_enable;
+  // Sensor enable handshake
+  // A 0 written between two enables can be shorter than a sensor cycle, so
+  // the enable toward the sensor moves only when the sensor side's enable,
+  // synchronized back, matches it. A 0 written while a rise is still on its
+  // way is kept pending and sent once the rise has been returned. The select
+  // is loaded as the enable rises and holds until the sensor side has seen it
+  // fall, so it is stable whenever the sensor side takes it.
+  assign sens_ctrl_write = write_now && write_address == 10'h002 && write_strobe[0];
+  assign sens_ctrl_enable_next = sens_ctrl_write ? write_data[0] : sens_ctrl_enable;
+  assign sens_ctrl_select_next = sens_ctrl_write ? write_data[6:4] : sens_ctrl_select;
+  assign sensor_enable_next = sensor_enable == enabled_synced
+                              ? sens_ctrl_enable_next && !restart_pending
+                              : sensor_enable;
+  assign sensor_enable_rise = sens_ctrl_write && write_data[0] && !sens_ctrl_enable;
 
+  ntw_sync u_enabled_sync (
+    .clk(clk),
+    .d  (sensor_enabled),
+    .q  (enabled_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sensor_enable <= 1'b0;
+      sensor_select <= '0;
+      restart_pending <= 1'b0;
+    end else begin
+      sensor_enable <= sensor_enable_next;
+      if (sensor_enable_next && !sensor_enable) begin
+        sensor_select <= sens_ctrl_select_next;
+      end
+      restart_pending <= sensor_enable_next && (restart_pending || !sens_ctrl_enable_next);
+    end
+  end
+
+  // Sensor code
+  // After an enable is written from 0 to 1, codes are dropped until the
+  // sensor side has returned the enable that carries the new select. A code
+  // taken before the sensor side's enable fell reaches this side through its
+  // own synchronizer at least two sensor cycles before that return.
   ntw_sync u_code_sync (
     .clk(clk),
     .d  (sensor_code_toggle),
@@ -235,17 +283,22 @@ module ntw_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       code_toggle_seen <= code_toggle_synced;
+      select_wait <= 1'b0;
       sensor_code <= '0;
       sensor_arrived <= 1'b0;
       sensor_count <= '0;
     end else begin
       code_toggle_seen <= code_toggle_synced;
-      if (code_toggle_synced != code_toggle_seen) begin
+      if (sensor_enable && enabled_synced && !restart_pending) begin
+        select_wait <= 1'b0;
+      end
+      if (code_toggle_synced != code_toggle_seen && !select_wait) begin
         sensor_code <= sensor_code_hold;
         sensor_arrived <= 1'b1;
         sensor_count <= sensor_count + 8'd1;
       end
       if (sensor_enable_rise) begin
+        select_wait <= 1'b1;
         sensor_arrived <= 1'b0;
       end
     end

@@ -1,8 +1,9 @@
 // Sensor side of the thermal sensor interface, on the sensor clock. The
 // enable crosses through a synchronizer, and the select is taken when the
-// synchronized enable rises, since software changes it only while disabled.
-// A new code is held and announced by a toggle that the control side
-// synchronizes before it copies the held code.
+// synchronized enable rises. The control side changes the select only while
+// its enable is 0 and returned so by sensor_en. A new code is held and
+// announced by a toggle that the control side synchronizes before it copies
+// the held code.
 module ntw_sensor_if (
   input  logic        clk,
   input  logic        rst_n,

@@ -351,6 +351,7 @@ module ntw_top (
     .uncorrectable_copy   (uncorrectable_copy),
     .sensor_enable        (sensor_enable),
     .sensor_select        (sensor_select),
+    .sensor_enabled       (sensor_en),
     .sensor_code_hold     (sensor_code_hold),
     .sensor_code_toggle   (sensor_code_toggle)
   );
