@@ -599,13 +599,16 @@ master runs on ``clk_core`` and samples the ``ctl_`` outputs and changes the
 ``ctl_`` inputs only at the end of a core cycle in which ``ctl_phase`` is 1, so
 every transfer falls on a rising edge of ``clk_ctrl``.
 
-The port serves one access at a time. A write takes AW and W in either order
-or together and is answered on B before the port takes another access. A read
-takes AR and is answered on R. When a read and a write wait together, which
-goes first is free. Every response is OKAY. Address bits [1:0] are ignored,
-since every register is a 32-bit word. Writes to read-only or unmapped
-addresses are ignored, and unmapped addresses read 0. ``ctl_wstrb`` selects the
-bytes written in the read-write registers and in APPLY.
+The port serves one write and one read at a time, each on its own. A write
+takes AW and W in either order or together and is answered on B before the
+port takes another write. A read takes AR and is answered on R before the port
+takes another read. A read can therefore be taken while a write waits for its
+B, and a write while a read waits for its R. When a read and a write to one
+register are open together, which takes effect first is free. Every response
+is OKAY. Address bits [1:0] are ignored, since every register is a 32-bit
+word. Writes to read-only or unmapped addresses are ignored, and unmapped
+addresses read 0. ``ctl_wstrb`` selects the bytes written in the read-write
+registers and in APPLY.
 
 Pass-through bus
 ----------------
@@ -915,8 +918,9 @@ Concurrent requests
      - The second waits one cycle in the port register.
    * - A request to a slice that is not ready
      - It waits in its port register until the slice is ready.
-   * - A read and a write waiting together on the control port
-     - The order is free.
+   * - A read and a write to one register open together on the control port
+     - Which takes effect first is free. The read returns the value from
+       before the write or from after it.
 
 
 Reset of one domain
