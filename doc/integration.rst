@@ -124,8 +124,7 @@ Resets
 asserted and released at any time. They are synchronized inside the block.
 Each must be held low for at least four cycles of its own clock while that
 clock runs. The control clock stops during a core reset, so at power-up
-``rst_ctrl_n`` should be released at least eight core cycles after
-``rst_core_n``.
+``rst_ctrl_n`` must be released at least 16 core cycles after ``rst_core_n``.
 
 The device cache and the memory controllers must be reset with
 ``rst_core_n``. The AXI4-Lite master must be reset with ``rst_ctrl_n`` or have

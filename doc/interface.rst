@@ -926,9 +926,14 @@ Concurrent requests
 Reset of one domain
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. A reset must
-be held for at least four cycles of its domain's clock, and a control reset
-for four ``clk_ctrl`` cycles outside a core reset.
+No port accepts a transfer while the logic behind it is in reset. Each reset
+pin goes through a two-flop synchronizer on its domain's clock. Counting the
+cycle of that clock in which the pin changes as cycle 0, the ports show the
+reset from cycle 3 after the pin falls up to cycle 2 after it rises, and work
+normally from cycle 3 after it rises. A pin that changes close to a clock edge
+may be seen one cycle later. A reset must be held for at least four cycles of
+its domain's clock, and a control reset for four ``clk_ctrl`` cycles outside a
+core reset.
 
 At power-up all three resets are asserted. ``clk_ctrl`` starts only when the
 core reset ends, so the control reset can take effect only then: it must stay
@@ -955,24 +960,29 @@ registers may not yet be known.
      - The skid buffers are empty, so ``ing_ready`` and ``drd_ready`` rise.
        Each slice clears both bias ways (256 cycles) and then returns its
        credits. The slices are disabled with base 0 and their counters are
-       0. Software must apply every slice's configuration again, and an
-       apply written in the first 16 core cycles is not sent. Sensor codes
+       0. Software must apply every slice's configuration again. Whether an
+       apply written in the first 16 core cycles after ``rst_core_n`` rises
+       at the pin is sent is free, and a later one is sent. Sensor codes
        that arrived while ``clk_ctrl`` was stopped may be missed.
    * - control
      - The registers take their reset values and the control port makes no
        transfer (all readys and valids 0). A transfer open at the reset is
-       lost. No apply is sent, so the slices keep their configuration and
-       traffic runs on unchanged. SENS_CTRL.enable is 0, so the sensor stops
-       a few sensor cycles later.
+       lost. No new apply is sent, so the slices keep their configuration and
+       traffic runs on unchanged. When the reset interrupts an apply of
+       several slices, only the slices already sent take it. They are the
+       lowest-numbered of the slices applied, and the others keep their
+       configuration. SENS_CTRL.enable is 0, so the sensor stops a few
+       sensor cycles later.
      - The control port takes accesses again. Status fields show the slices
        at the next ``clk_ctrl`` edge. Codes that arrived during the reset are
        not taken.
    * - sensor
      - The sensor interface resets. ``en`` and ``sel`` at the sensor are 0 and
-       the held code is cleared. SENS_CTRL and SENS_CODE keep their values.
+       the held code is cleared. SENS_CTRL keeps its value. Whatever
+       SENS_CTRL.enable holds, SENS_CODE may show one arrival with code 0 as
+       the reset takes effect, and otherwise keeps its value.
      - If SENS_CTRL.enable is 1 the sensor starts again, with the select
-       taken when its synchronized enable rises. SENS_CODE may show one
-       arrival with code 0.
+       taken when its synchronized enable rises.
 
 
 Integrator rules

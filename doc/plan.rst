@@ -727,8 +727,8 @@ flop with an asynchronous reset.
 A reset acts only while its clock runs. It must be held low for at least four
 cycles of its domain's clock. The control clock stops during a core reset, so
 a control reset must also last four ``clk_ctrl`` cycles (eight core cycles)
-outside a core reset. At power-up the simplest order is to release
-``rst_core_n`` first and ``rst_ctrl_n`` at least eight core cycles later.
+outside a core reset. At power-up ``rst_core_n`` is released first and
+``rst_ctrl_n`` at least 16 core cycles later.
 
 What a reset of one domain alone does at the ports is given in *Interface*,
 section "Reset of one domain".
