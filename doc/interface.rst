@@ -520,7 +520,7 @@ controller.
      - issued uncached, ``rd_user[8]`` = 1
    * - device-biased, no flip of the page
      - issued cacheable, ``rd_user[8]`` = 0
-   * - under flip
+   * - under flip, also in an uncertain block
      - held, then issued uncached after the flip (see "Bias flip")
    * - not in the bias cache
      - issued as above once the refill is installed
@@ -563,7 +563,8 @@ is device-biased.
    leaves on ``mc<k>_wr_`` before that ``inv_ack``.
 #. Reads to P held during the flip are issued uncached only after the memory
    controller has accepted the second beat of every line of P that was in the
-   write buffer when ``inv_ack`` arrived.
+   write buffer when ``inv_ack`` arrived. A write still waiting in the top's
+   port register is not in the write buffer.
 
 Memory controller writes
 ------------------------
@@ -772,7 +773,8 @@ value, which a control reset does not change.
      - [1]
      - RO
      - slice
-     - empty, no buffered line, tracked read, refill, flip or table write
+     - empty, no buffered line, tracked read, refill, flip, table write or
+       completion still in the slice
    * - ``0x110 + 0x40*k``
      - WRITES
      - [15:0]
@@ -820,8 +822,9 @@ cycle, in increasing slice order. The slice acts on it as follows.
    * - Apply
      - Outcome
    * - enable 0, at any time
-     - The slice stops reporting ready at once. Requests already sent to it
-       are taken and finished, and its buffered lines drain.
+     - The slice stops reporting ready within four core cycles of its apply.
+       Requests already sent to it are taken and finished, and its buffered
+       lines drain.
    * - enable 1, slice disabled and empty
      - The base is loaded, both bias ways are cleared (256 cycles), then the
        slice reports ready.
@@ -830,7 +833,10 @@ cycle, in increasing slice order. The slice acts on it as follows.
 
 To move a slice's bias table, software writes CTRL = 0 and applies, waits
 for STATUS.empty, writes BIAS_BASE and CTRL = 1, applies again and waits for
-STATUS.ready.
+STATUS.ready. STATUS.empty does not count a write or device read that was
+taken before the disable and still waits in the top's port register. Such a
+request reaches the slice after the new enable and is looked up under the new
+table.
 
 
 Concurrent requests
@@ -842,7 +848,8 @@ Concurrent requests
 
    * - Case
      - Outcome
-   * - Two writes to one line, the first still waiting
+   * - Two writes to one line, the first still waiting when the second
+       reaches the slice
      - The second merges. The line holds its data, and both tags are
        completed after that line is accepted.
    * - Two writes to one line, the first draining or its tag list full (4)
@@ -1156,7 +1163,8 @@ slice's sign-off configuration.
      - 1
      - out
      - inner
-     - nothing buffered, tracked or pending
+     - nothing buffered, tracked or pending, and no completion waiting in the
+       slice
    * - ``sts_writes``, ``sts_merges``, ``sts_flips``
      - 16 each
      - out
@@ -1179,10 +1187,12 @@ Credits
 A credit port carries one credit per cycle in which it is 1. After a core
 reset the top holds no ingress or read credit. Each slice returns 32 ingress
 credits and ``TRACKER_DEPTH`` read credits once it has cleared its bias ways.
-It returns an ingress credit when a write merges (at the match) and when an
-entry is freed, and a read credit when a tracker slot is freed. The slice
-starts with 4 completion credits and 2 invalidate credits, and spends one per
-completion or invalidate it sends. The top returns them as its queues drain,
+It returns an ingress credit when an entry is freed and when a write merges,
+and a read credit when a tracker slot is freed. The credit of a merged write
+leaves on ``ing_credit`` four cycles after the write's ``ing_valid``, or later
+when other ingress credits wait to go back. The slice starts with 4 completion
+credits and 2 invalidate credits, and spends one per completion or invalidate
+it sends. The top returns them as its queues drain,
 and its queues never refuse.
 
 The top never sends a slice more writes or reads than it holds credits for,

@@ -65,9 +65,9 @@ entries in the same cycle.
 
 If a waiting entry holds the same line, the write merges into it. Its data
 overwrites the entry's two rows, its tag joins the entry's tag list and its
-credit goes back to the top at once. Otherwise the write takes a free entry.
-The line data is kept in four 64x64 register files as two 256-bit rows, and a
-line takes two cycles to write.
+credit goes back to the top without waiting for the drain. Otherwise the write
+takes a free entry. The line data is kept in four 64x64 register files as two
+256-bit rows, and a line takes two cycles to write.
 
 In the next cycle the bias cache answers. On a host-biased hit the entry is
 marked bias ok, and once both rows of its last write are in it can drain. The
@@ -142,11 +142,12 @@ Flow control and throughput
 
 No ready crosses a slice boundary. The top holds one ingress credit for each
 free merge-buffer entry of a slice (32) and one read credit for each free
-tracker slot. A merged write returns its credit at the match. The slice in
-turn holds credits for its completion queue (4) and its invalidate queue (2)
-at the top. The top never sends a slice more than its credits allow, and
-never sends one slice writes in two consecutive cycles, because a line is two
-rows of the write buffer.
+tracker slot. A merged write returns its credit four cycles after its
+``ing_valid`` at the slice, or later when other credits are queued, because
+one credit goes back per cycle. The slice in turn holds credits for its
+completion queue (4) and its invalidate queue (2) at the top. The top never
+sends a slice more than its credits allow, and never sends one slice writes
+in two consecutive cycles, because a line is two rows of the write buffer.
 
 The subsystem takes one line per cycle (68 GB/s at 64 bytes and 1.06 GHz) as
 long as consecutive writes go to different slices. A slice then receives one
@@ -158,12 +159,13 @@ Configuration
 -------------
 
 Every slice has its own ``clk_core`` copies of its enable and its bias-table
-base. The registers load them with an apply command. A disable takes effect at
-once and at any time, and the slice still finishes everything it has taken.
-An enable loads the base only while the slice is disabled and empty, and the
-slice then clears both bias ways (256 cycles) before it reports ready, so no
-entry read under an old base survives. The top steers a request only to a
-slice that reports ready. A control reset leaves these copies as they are.
+base. The registers load them with an apply command. A disable is taken at
+any time and stops the slice reporting ready within four core cycles of its
+apply, and the slice still finishes everything it has taken. An enable loads
+the base only while the slice is disabled and empty, and the slice then clears
+both bias ways (256 cycles) before it reports ready, so no entry read under an
+old base survives. The top steers a request only to a slice that reports
+ready. A control reset leaves these copies as they are.
 
 Special cases
 -------------
