@@ -560,7 +560,10 @@ is device-biased.
    in cycle 7 after the write was taken, and never later than cycle 10.
 #. After ``inv_ack`` for P, the slice writes the table word of P's block with
    P host-biased and bit 32 unchanged, and the lines of P drain. No line of P
-   leaves on ``mc<k>_wr_`` before that ``inv_ack``.
+   leaves on ``mc<k>_wr_`` before that ``inv_ack``. Lines of other pages that
+   the drain has already started can still go out ahead of the table word
+   write, and by the design's structure at most three of them have their first
+   beat accepted after the ``inv_ack`` cycle.
 #. Reads to P held during the flip are issued uncached only after the memory
    controller has accepted the second beat of every line of P that was in the
    write buffer when ``inv_ack`` arrived. A write still waiting in the top's
