@@ -520,7 +520,7 @@ controller.
      - issued uncached, ``rd_user[8]`` = 1
    * - device-biased, no flip of the page
      - issued cacheable, ``rd_user[8]`` = 0
-   * - under flip
+   * - under flip, also in an uncertain block
      - held, then issued uncached after the flip (see "Bias flip")
    * - not in the bias cache
      - issued as above once the refill is installed
@@ -560,10 +560,14 @@ is device-biased.
    in cycle 7 after the write was taken, and never later than cycle 10.
 #. After ``inv_ack`` for P, the slice writes the table word of P's block with
    P host-biased and bit 32 unchanged, and the lines of P drain. No line of P
-   leaves on ``mc<k>_wr_`` before that ``inv_ack``.
+   leaves on ``mc<k>_wr_`` before that ``inv_ack``. Lines of other pages that
+   the drain has already started can still go out ahead of the table word
+   write, and by the design's structure at most three of them have their first
+   beat accepted after the ``inv_ack`` cycle.
 #. Reads to P held during the flip are issued uncached only after the memory
    controller has accepted the second beat of every line of P that was in the
-   write buffer when ``inv_ack`` arrived.
+   write buffer when ``inv_ack`` arrived. A write still waiting in the top's
+   port register is not in the write buffer.
 
 Memory controller writes
 ------------------------
@@ -599,13 +603,16 @@ master runs on ``clk_core`` and samples the ``ctl_`` outputs and changes the
 ``ctl_`` inputs only at the end of a core cycle in which ``ctl_phase`` is 1, so
 every transfer falls on a rising edge of ``clk_ctrl``.
 
-The port serves one access at a time. A write takes AW and W in either order
-or together and is answered on B before the port takes another access. A read
-takes AR and is answered on R. When a read and a write wait together, which
-goes first is free. Every response is OKAY. Address bits [1:0] are ignored,
-since every register is a 32-bit word. Writes to read-only or unmapped
-addresses are ignored, and unmapped addresses read 0. ``ctl_wstrb`` selects the
-bytes written in the read-write registers and in APPLY.
+The port serves one write and one read at a time, each on its own. A write
+takes AW and W in either order or together and is answered on B before the
+port takes another write. A read takes AR and is answered on R before the port
+takes another read. A read can therefore be taken while a write waits for its
+B, and a write while a read waits for its R. When a read and a write to one
+register are open together, which takes effect first is free. Every response
+is OKAY. Address bits [1:0] are ignored, since every register is a 32-bit
+word. Writes to read-only or unmapped addresses are ignored, and unmapped
+addresses read 0. ``ctl_wstrb`` selects the bytes written in the read-write
+registers and in APPLY.
 
 Pass-through bus
 ----------------
@@ -781,7 +788,8 @@ value, which a control reset does not change.
      - [1]
      - RO
      - slice
-     - empty, no buffered line, tracked read, refill, flip or table write
+     - empty, no buffered line, tracked read, refill, flip, table write or
+       completion still in the slice
    * - ``0x110 + 0x40*k``
      - WRITES
      - [15:0]
@@ -829,8 +837,9 @@ cycle, in increasing slice order. The slice acts on it as follows.
    * - Apply
      - Outcome
    * - enable 0, at any time
-     - The slice stops reporting ready at once. Requests already sent to it
-       are taken and finished, and its buffered lines drain.
+     - The slice stops reporting ready within four core cycles of its apply.
+       Requests already sent to it are taken and finished, and its buffered
+       lines drain.
    * - enable 1, slice disabled and empty
      - The base is loaded, both bias ways are cleared (256 cycles), then the
        slice reports ready.
@@ -839,7 +848,10 @@ cycle, in increasing slice order. The slice acts on it as follows.
 
 To move a slice's bias table, software writes CTRL = 0 and applies, waits
 for STATUS.empty, writes BIAS_BASE and CTRL = 1, applies again and waits for
-STATUS.ready.
+STATUS.ready. STATUS.empty does not count a write or device read that was
+taken before the disable and still waits in the top's port register. Such a
+request reaches the slice after the new enable and is looked up under the new
+table.
 
 
 Concurrent requests
@@ -851,7 +863,8 @@ Concurrent requests
 
    * - Case
      - Outcome
-   * - Two writes to one line, the first still waiting
+   * - Two writes to one line, the first still waiting when the second
+       reaches the slice
      - The second merges. The line holds its data, and both tags are
        completed after that line is accepted.
    * - Two writes to one line, the first draining or its tag list full (4)
@@ -927,16 +940,22 @@ Concurrent requests
      - The second waits one cycle in the port register.
    * - A request to a slice that is not ready
      - It waits in its port register until the slice is ready.
-   * - A read and a write waiting together on the control port
-     - The order is free.
+   * - A read and a write to one register open together on the control port
+     - Which takes effect first is free. The read returns the value from
+       before the write or from after it.
 
 
 Reset of one domain
 ===================
 
-No port accepts a transfer while the logic behind it is in reset. A reset must
-be held for at least four cycles of its domain's clock, and a control reset
-for four ``clk_ctrl`` cycles outside a core reset.
+No port accepts a transfer while the logic behind it is in reset. Each reset
+pin goes through a two-flop synchronizer on its domain's clock. Counting the
+cycle of that clock in which the pin changes as cycle 0, the ports show the
+reset from cycle 3 after the pin falls up to cycle 2 after it rises, and work
+normally from cycle 3 after it rises. A pin that changes close to a clock edge
+may be seen one cycle later. A reset must be held for at least four cycles of
+its domain's clock, and a control reset for four ``clk_ctrl`` cycles outside a
+core reset.
 
 At power-up all three resets are asserted. ``clk_ctrl`` starts only when the
 core reset ends, so the control reset can take effect only then: it must stay
@@ -963,24 +982,29 @@ registers may not yet be known.
      - The skid buffers are empty, so ``ing_ready`` and ``drd_ready`` rise.
        Each slice clears both bias ways (256 cycles) and then returns its
        credits. The slices are disabled with base 0 and their counters are
-       0. Software must apply every slice's configuration again, and an
-       apply written in the first 16 core cycles is not sent. Sensor codes
+       0. Software must apply every slice's configuration again. Whether an
+       apply written in the first 16 core cycles after ``rst_core_n`` rises
+       at the pin is sent is free, and a later one is sent. Sensor codes
        that arrived while ``clk_ctrl`` was stopped may be missed.
    * - control
      - The registers take their reset values and the control port makes no
        transfer (all readys and valids 0). A transfer open at the reset is
-       lost. No apply is sent, so the slices keep their configuration and
-       traffic runs on unchanged. SENS_CTRL.enable is 0, so the sensor stops
-       a few sensor cycles later.
+       lost. No new apply is sent, so the slices keep their configuration and
+       traffic runs on unchanged. When the reset interrupts an apply of
+       several slices, only the slices already sent take it. They are the
+       lowest-numbered of the slices applied, and the others keep their
+       configuration. SENS_CTRL.enable is 0, so the sensor stops a few
+       sensor cycles later.
      - The control port takes accesses again. Status fields show the slices
        at the next ``clk_ctrl`` edge. Codes that arrived during the reset are
        not taken.
    * - sensor
      - The sensor interface resets. ``en`` and ``sel`` at the sensor are 0 and
-       the held code is cleared. SENS_CTRL and SENS_CODE keep their values.
+       the held code is cleared. SENS_CTRL keeps its value. Whatever
+       SENS_CTRL.enable holds, SENS_CODE may show one arrival with code 0 as
+       the reset takes effect, and otherwise keeps its value.
      - If SENS_CTRL.enable is 1 the sensor starts again, with the select
-       taken when its synchronized enable rises. SENS_CODE may show one
-       arrival with code 0.
+       taken when its synchronized enable rises.
 
 
 Integrator rules
@@ -1154,7 +1178,8 @@ slice's sign-off configuration.
      - 1
      - out
      - inner
-     - nothing buffered, tracked or pending
+     - nothing buffered, tracked or pending, and no completion waiting in the
+       slice
    * - ``sts_writes``, ``sts_merges``, ``sts_flips``
      - 16 each
      - out
@@ -1177,10 +1202,12 @@ Credits
 A credit port carries one credit per cycle in which it is 1. After a core
 reset the top holds no ingress or read credit. Each slice returns 32 ingress
 credits and ``TRACKER_DEPTH`` read credits once it has cleared its bias ways.
-It returns an ingress credit when a write merges (at the match) and when an
-entry is freed, and a read credit when a tracker slot is freed. The slice
-starts with 4 completion credits and 2 invalidate credits, and spends one per
-completion or invalidate it sends. The top returns them as its queues drain,
+It returns an ingress credit when an entry is freed and when a write merges,
+and a read credit when a tracker slot is freed. The credit of a merged write
+leaves on ``ing_credit`` four cycles after the write's ``ing_valid``, or later
+when other ingress credits wait to go back. The slice starts with 4 completion
+credits and 2 invalidate credits, and spends one per completion or invalidate
+it sends. The top returns them as its queues drain,
 and its queues never refuse.
 
 The top never sends a slice more writes or reads than it holds credits for,
