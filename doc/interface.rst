@@ -1153,7 +1153,9 @@ slice's sign-off configuration.
      - 1
      - in
      - inner
-     - one-cycle pulse, the slice's open invalidate is acknowledged
+     - one-cycle pulse, the slice's open invalidate is acknowledged, at the
+       earliest one cycle after the slice's ``inv_valid`` (through the top
+       it comes four cycles after it at the earliest)
    * - ``cfg_apply``
      - 1
      - in
