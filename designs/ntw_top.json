@@ -91,7 +91,7 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_ctrl",
-      "+test=reset_sens",
+      "+test=reset_sens,sensor_select",
       "+test=registers",
       "+test=random +seed=1"
     ],

@@ -284,13 +284,25 @@ module ntw_tb;
     end
   end
 
+  // A test may delay the sensor clock by sensor_shift_ns, which lengthens one
+  // low half and moves every later edge.
+  real sensor_shift_ns = 0.0;
+  realtime sensor_edge_time = 0.0;
+
   initial begin
     #3.7;
     forever begin
       #10.0;
       clk_sens = ~clk_sens;
+      if (!clk_sens && sensor_shift_ns != 0.0) begin
+        #(sensor_shift_ns);
+        sensor_shift_ns = 0.0;
+      end
     end
   end
+
+  always @(posedge clk_sens)
+    sensor_edge_time = $realtime;
 
   always @(posedge clk_core)
     cycle <= cycle + 1;
@@ -1134,8 +1146,11 @@ module ntw_tb;
   endtask
 
   // Start of every test
+  bit test_started = 1'b0;
+
   task automatic start_test();
     logic [31:0] value;
+    test_started = 1'b1;
     reset_all();
     expect_register(REG_ID, ID_VALUE, "ID");
     axi_read(REG_SLICE_STATUS, value);
@@ -2090,6 +2105,188 @@ module ntw_tb;
     axi_write(REG_SENS_CTRL, 32'h0);
   endtask
 
+  // Writes to one register back to back, each with AW and W together and
+  // BREADY high, the next one presented right after the previous response
+  task automatic axi_write_burst(input logic [11:0] address, input logic [31:0] values[$]);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int edges;
+    axi_write_busy = 1'b1;
+    wait_control_edge();
+    foreach (values[index]) begin
+      address_done = 1'b0;
+      data_done = 1'b0;
+      response_done = 1'b0;
+      edges = 0;
+      drive_point();
+      ctl_awaddr = address;
+      ctl_wdata = values[index];
+      ctl_wstrb = 4'hF;
+      ctl_awvalid = 1'b1;
+      ctl_wvalid = 1'b1;
+      ctl_bready = 1'b1;
+      while (!response_done) begin
+        wait_control_edge();
+        if (ctl_bvalid && !(address_done && data_done))
+          fail($sformatf("write response to %h before its address and data were taken", address));
+        if (ctl_bvalid) begin
+          response_done = 1'b1;
+          if (ctl_bresp != 2'b00)
+            fail($sformatf("write to %h answered %0d", address, ctl_bresp));
+        end
+        if (ctl_awvalid && ctl_awready)
+          address_done = 1'b1;
+        if (ctl_wvalid && ctl_wready)
+          data_done = 1'b1;
+        edges++;
+        if (edges > 100)
+          fail($sformatf("control write to %h not answered", address));
+        if (!response_done) begin
+          drive_point();
+          ctl_awvalid = !address_done;
+          ctl_wvalid = !data_done;
+        end
+      end
+    end
+    drive_point();
+    ctl_awvalid = 1'b0;
+    ctl_wvalid = 1'b0;
+    ctl_bready = 1'b0;
+    axi_write_busy = 1'b0;
+  endtask
+
+  // Sensor select changes
+  int sensor_codes_checked = 0;
+
+  // One read of SENS_CODE after an enable write at time start. The arrived
+  // flag must never show a code of another select than the one written. A
+  // code that the sensor took just before the write may still be counted
+  // after it, but only without the flag.
+  task automatic sensor_poll(input logic [2:0] select, input realtime start, input bit first,
+                             inout logic [7:0] count, inout int arrivals);
+    logic [31:0] value;
+    logic [7:0] moved;
+    axi_read(REG_SENS_CODE, value);
+    moved = value[31:24] - count;
+    if (trace && moved != 8'd0)
+      $display("%0d SENS_CODE %h at %0.1f ns after the enable write", cycle, value, $realtime - start);
+    if (moved > 8'd1)
+      fail($sformatf("%0d sensor arrivals between two reads of SENS_CODE (%h)", moved, value));
+    if (value[16] && value[11:9] != select)
+      fail($sformatf("SENS_CODE %h %0.1f ns after the write of select %0d: arrived with a code of select %0d",
+                     value, $realtime - start, select, value[11:9]));
+    if (first && moved == 8'd0 && value[16])
+      fail($sformatf("SENS_CODE %h: arrived flag still set after the enable write", value));
+    if (arrivals > 0 && !value[16])
+      fail($sformatf("SENS_CODE %h: arrived flag cleared after a code of the new select", value));
+    if (moved != 8'd0 && value[16]) begin
+      arrivals++;
+      sensor_codes_checked++;
+    end
+    count = value[31:24];
+  endtask
+
+  // Reads SENS_CODE every 30 ns or so, well inside the 320 ns between codes,
+  // until enough codes of the new select have arrived and the time is up
+  task automatic sensor_watch(input logic [2:0] select, input realtime start, input logic [7:0] count_before,
+                              input int needed, input real observe_ns);
+    logic [7:0] count = count_before;
+    int arrivals = 0;
+    sensor_poll(select, start, 1'b1, count, arrivals);
+    while (arrivals < needed || $realtime - start < observe_ns) begin
+      if ($realtime - start > 2500.0 + observe_ns)
+        fail($sformatf("%0d codes of select %0d in %0.0f ns after the enable write", arrivals, select, $realtime - start));
+      wait_cycles(24);
+      sensor_poll(select, start, 1'b0, count, arrivals);
+    end
+  endtask
+
+  // Enable writes back to back at a sensor clock phase of their own. The
+  // sensor clock moves by 0.37 ns each trial. The writes then start after a
+  // sensor clock edge, a number of sensor cycles that sweeps the 16 cycles
+  // between codes and a delay that sweeps the sensor cycle.
+  task automatic sensor_change(input int trial, input logic [31:0] writes[$], input real observe_ns, input real gap_ns = 0.0);
+    logic [31:0] value;
+    logic [2:0] select = writes[$][6:4];
+    real spread = trial * 0.618034;
+    realtime start;
+    sensor_shift_ns = 0.37;
+    @(negedge clk_sens);
+    repeat (1 + (5 * trial) % 16)
+      @(posedge clk_sens);
+    #(20.0 * (spread - $floor(spread)));
+    axi_read(REG_SENS_CODE, value);
+    start = $realtime;
+    if (trace)
+      $display("%0d trial %0d writes %p from SENS_CODE %h, %0.2f ns after a sensor clock edge", cycle, trial, writes, value,
+               $realtime - sensor_edge_time);
+    if (gap_ns > 0.0) begin
+      axi_write_burst(REG_SENS_CTRL, writes[0:0]);
+      #(gap_ns);
+      axi_write_burst(REG_SENS_CTRL, writes[1:$]);
+    end else begin
+      axi_write_burst(REG_SENS_CTRL, writes);
+    end
+    sensor_watch(select, start, value[31:24], 1, observe_ns);
+    expect_register(REG_SENS_CTRL, writes[$], "SENS_CTRL after the select change");
+    axi_read(REG_SENS_CODE, value);
+    if (!value[16] || value[11:9] != select)
+      fail($sformatf("SENS_CODE %h at the end of trial %0d, expected arrived with select %0d", value, trial, select));
+  endtask
+
+  // Sensor stopped, with every code taken before the stop counted
+  task automatic sensor_stop();
+    axi_write(REG_SENS_CTRL, 32'h0);
+    repeat (8)
+      @(posedge clk_sens);
+  endtask
+
+  // Sensor stopped, then enabled with select 2 until codes arrive
+  task automatic sensor_restart(input int needed);
+    logic [31:0] value;
+    realtime start;
+    sensor_stop();
+    axi_read(REG_SENS_CODE, value);
+    start = $realtime;
+    axi_write(REG_SENS_CTRL, 32'h0000_0021);
+    sensor_watch(3'd2, start, value[31:24], needed, 0.0);
+  endtask
+
+  // Select changed with the enable at 0 for only a few control cycles. Most
+  // trials switch between selects 2 and 5 with the sensor running since the
+  // trial before. In every eight, one starts from a stopped sensor enabled
+  // with select 2, and two enable a stopped sensor with select 2 and change to
+  // select 5 before or just after the enable has reached it.
+  task automatic test_sensor_select();
+    int trials = 16;
+    void'($value$plusargs("trials=%d", trials));
+    if (!test_started)
+      start_test();
+    watchdog_cycles = cycle + 60000 + 1200 * trials;
+    for (int trial = 0; trial < trials; trial++) begin
+      real observe_ns = (trial == 0) ? 2000.0 : 0.0;
+      case (trial % 8)
+        0: begin
+          sensor_restart(trial == 0 ? 3 : 1);
+          sensor_change(trial, '{32'h0, 32'h0000_0051}, observe_ns);
+        end
+        3: begin
+          sensor_stop();
+          sensor_change(trial, '{32'h0000_0021, 32'h0, 32'h0000_0051}, observe_ns);
+        end
+        7: begin
+          sensor_stop();
+          sensor_change(trial, '{32'h0000_0021, 32'h0, 32'h0000_0051}, observe_ns, 13.0 * (1 + trial / 8));
+        end
+        1, 4, 6: sensor_change(trial, '{32'h0, 32'h0000_0021}, observe_ns);
+        default: sensor_change(trial, '{32'h0, 32'h0000_0051}, observe_ns);
+      endcase
+    end
+    $display("sensor select: %0d trials, %0d codes checked after the change", trials, sensor_codes_checked);
+    axi_write(REG_SENS_CTRL, 32'h0);
+  endtask
+
   // Register map, write strobes, apply rules and counters
   task automatic test_registers();
     logic [11:0] unmapped[$] = '{12'h014, 12'h0FC, 12'h13C, 12'h300, 12'hFFC};
@@ -2256,8 +2453,14 @@ module ntw_tb;
   endtask
 
   // Main
+  // A run may name several tests, separated by commas. Each one after the
+  // first goes on from where the one before ended, without a reset, which
+  // only sensor_select is written for.
   initial begin
     string message;
+    string names;
+    string tests[$];
+    int from = 0;
     // From a random start the slices' reset synchronizers may show the reset
     // released before it has acted, so the design's assertions wait for it.
     $assertoff;
@@ -2273,6 +2476,24 @@ module ntw_tb;
     if (message != "")
       fail($sformatf("address self-test: %s", message));
     load_standard_tables();
+    names = test_name;
+    for (int index = 0; index <= names.len(); index++)
+      if (index == names.len() || names[index] == ",") begin
+        tests.push_back(names.substr(from, index - 1));
+        from = index + 1;
+      end
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      run_test();
+      finish_test();
+    end
+    $display("cycles %0d, writes %0d, reads %0d", cycle, ingress_accepts, read_accepts);
+    $display("device cache: %0d lines installed, %0d removed by invalidates", device_lines().installs, device_lines().removals);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "rotate": test_rotate();
@@ -2285,14 +2506,10 @@ module ntw_tb;
       "reset_ctrl": test_reset_ctrl();
       "reset_sens": test_reset_sens();
       "registers": test_registers();
+      "sensor_select": test_sensor_select();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_test();
-    $display("cycles %0d, writes %0d, reads %0d", cycle, ingress_accepts, read_accepts);
-    $display("device cache: %0d lines installed, %0d removed by invalidates", device_lines().installs, device_lines().removals);
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
