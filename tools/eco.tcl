@@ -69,6 +69,65 @@ if {[info exists ::env(ECO_SCAN_INPUTS)] && $::env(ECO_SCAN_INPUTS) ne ""} {
     }
 }
 
+# Ports without a buffer
+# Sign-off wants a buffer (or hold buffer) between every digital port and its
+# logic. Scan stitching joins each scan_out to its chain's last flop, and repair
+# may take a port's buffer out again: in run T25 scan_out[2] hung on a flop's
+# own net and ing_data[461] met an AO32 gate. Where ECO_PORT_BUFFER names a
+# buffer, each such port gets one at its pin here, held from the repair below.
+proc eco_unbuffered_ports {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        set direction [$bterm getIoType]
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {($direction eq "INPUT" && [$iterm isInputSignal] && ![regexp {^(BUF|HB)} $master])
+                || ($direction eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|HB|TIE)} $master])} {
+                lappend found $bterm
+                break
+            }
+        }
+    }
+    return $found
+}
+
+if {[info exists ::env(ECO_PORT_BUFFER)] && $::env(ECO_PORT_BUFFER) ne ""} {
+    set bare_ports [eco_unbuffered_ports]
+    utl::info FLW 970 "eco.tcl: [llength $bare_ports] ports without a buffer:\
+        [lmap bterm $bare_ports {$bterm getName}]"
+    if {[llength $bare_ports]} {
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set core [$block getCoreArea]
+        remove_fillers
+        follow_edits
+        foreach bterm $bare_ports {
+            set name [$bterm getName]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+            set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+            if {[$bterm getIoType] eq "INPUT"} {
+                set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+                    -location [list $x $y] -buffer_name port_eco -net_name port_eco]
+            } else {
+                set buffer [insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins [get_ports $name] \
+                    -location [list $x $y] -buffer_name port_eco -net_name port_eco]
+            }
+            set_dont_touch $buffer
+            utl::info FLW 971 "eco.tcl: port $name given [get_full_name $buffer]"
+        }
+        set edit [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]
+        global_route -end_incremental
+        utl::info FLW 972 "eco.tcl: port buffers placed and routed: $edit"
+        if {[llength [eco_unbuffered_ports]]} {
+            utl::error FLW 973 "eco.tcl: ports still without a buffer: [lmap bterm [eco_unbuffered_ports] {$bterm getName}]"
+        }
+    }
+}
+
 # Clock slew on the routed tree
 # The tree is built on placement estimates. In slice run S09 the router took one
 # gated leaf 80 um round a macro corner, and its registers saw 84 ps of clock

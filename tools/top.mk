@@ -103,7 +103,7 @@ top-route-only:
 # at 5 ps sign-off read -1.0 ps on one path from drd_addr that the ECO had met
 # (run T10). Port registers more than 40 ps after the port registers' mean get
 # faster clock buffers ahead of them (sign-off's bound is 47.2 ps; run T16 had
-# three at 48.5 ps).
+# three at 48.5 ps). Ports left without a buffer get one (run T25).
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/ntw_top/eco
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -111,7 +111,7 @@ top-eco:
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ROOT)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=2 ECO_ARGS="-all_gains -design_args {-slew_margin 8 -cap_margin 8}" \
-	    ECO_PORT_SKEW_PS=40 \
+	    ECO_PORT_SKEW_PS=40 ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
 	    ECO_EXTRA_SDC=$(TOP_ROOT)/constraints/ntw_top_eco.sdc
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
