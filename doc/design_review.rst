@@ -15,7 +15,9 @@ against the specification, and FP-1 to FP-10 those of a second review of the
 plan sections that changed with them (slice outline, spine and pass-through,
 clock trees, scan, power), checked the same way against the requirements
 alone. Rows RB-1 to RB-3 are what the release's rebuild from an empty build
-folder showed (runs S21 to T24). No requirement was eased.
+folder showed (runs S21 to T24), and row SC-1 a fault of the sensor enable's
+crossing that a simulation of a select change showed after that release. No
+requirement was eased.
 
 Severity is high for a fault that corrupts data or coherence or misses a
 requirement outright, and medium for one that takes away margin or gives a
@@ -420,3 +422,15 @@ wrong figure.
        input budget has to widen, in the slice or in the budgets; the slices'
        clock aim only moves the miss between setup and hold (run T23).
      - flat timing (``signoff/pending``, row ``flat_timing_func``)
+   * - SC-1
+     - SENS_CTRL written 0x00 and then 0x51 back to back leaves the enable
+       at 0 for about four ``clk_ctrl`` cycles, shorter than a sensor cycle.
+       The sensor side often never saw the 0, kept select 2, and the next
+       code of select 2 set SENS_CODE.arrived after the write of select 5.
+     - high
+     - The enable toward the sensor changes only when the sensor side's
+       enable, returned through a synchronizer, agrees with it. The select
+       is loaded as that enable rises, and codes are dropped after an
+       enable write until the sensor side has taken the new select
+       (*Interface*, section "Sensor").
+     - ``test=sensor_select``, sign-off's ``crossings`` check (run T25)

@@ -294,7 +294,9 @@ Top units
    * - sensor interface
      - beside the sensor
      - ``clk_sens`` flops that drive ``en`` and ``sel`` and take ``code`` and
-       ``valid``, with a qualified crossing to ``clk_ctrl``
+       ``valid``, with a qualified crossing to ``clk_ctrl``, and ``en``
+       returned to the registers, which change the enable toward the sensor
+       only when the two agree
 
 Column pair 0-1 serves slices 0, 1, 4 and 5, and column pair 2-3 serves
 slices 2, 3, 6 and 7.
@@ -625,7 +627,7 @@ The design has full scan. Each slice has 8 chains (``scan_in[7:0]`` and
 slices 0 to 3 and on the north edge for slices 4 to 7. Chains are stitched by
 location after the first global placement and balanced within their level, at
 about 1,040 flops per slice chain and about 1,790 per top chain. At the top
-the 463 flops of the control and sensor clocks go into one chain, which then
+the 471 flops of the control and sensor clocks go into one chain, which then
 takes that many fewer flops of the core clock, so all four chains shift the
 same number of bits. That chain passes from the core clock to the control
 clock, on to the sensor clock and back. In shift mode the test clock muxes put
@@ -1259,6 +1261,11 @@ this specification and runs the following tests.
    * - ``test=registers``
      - register map, apply and disable, counters on both ``clk_ctrl``
        phases, sensor control and code
+   * - ``test=sensor_select``
+     - the sensor's select changed by a disable and an enable written back
+       to back, at 16 sensor clock phases and from a running or a stopped
+       sensor, with every arrival after the change held to the new select
+       (run after ``test=reset_sens`` in one simulation)
    * - ``test=random``
      - random traffic against the reference model
 

@@ -480,3 +480,13 @@ A dash means the stage does not give the figure.
      - 6,985
      - 0
      - 634.176 x 309.96 um
+   * - `T25 <t25_sensor_handshake.rst>`__
+     - bae6769
+     - top
+     - sensor enable handshake; ECO with port buffers on S22 (rebuilt, equal figures); whole sign-off OPEN: setup -28.5 ps on 5 write readys, routing open (3,888 markers); flat func setup -18.9 ps, hold -5.7 ps (sign-off's parasitics)
+     - -30.31 (ECO, with output margin)
+     - -93.4 (ECO)
+     - +2.00 (ECO)
+     - 2,959
+     - 0
+     - 634.176 x 309.96 um
