@@ -481,7 +481,7 @@ A dash means the stage does not give the figure.
      - 0
      - 634.176 x 309.96 um
    * - `T25 <t25_sensor_handshake.rst>`__
-     - bae6769
+     - 21fb65c
      - top
      - sensor enable handshake; ECO with port buffers on S22 (rebuilt, equal figures); whole sign-off OPEN: setup -28.5 ps on 5 write readys, routing open (3,888 markers); flat func setup -18.9 ps, hold -5.7 ps (sign-off's parasitics)
      - -30.31 (ECO, with output margin)
