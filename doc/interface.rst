@@ -722,7 +722,7 @@ value, which a control reset does not change.
      - [15:8]
      - RO
      - slice
-     - bit 8 + k is ``sts_empty`` of slice k
+     - bit 8 + k is STATUS.empty of slice k
    * - ``0x008``
      - SENS_CTRL
      - [0]
@@ -789,7 +789,9 @@ value, which a control reset does not change.
      - RO
      - slice
      - empty, no buffered line, tracked read, refill, flip, table write or
-       completion still in the slice
+       completion still in the slice, and no apply to it on its way (reads 0
+       from the APPLY write until 8 core cycles after the top has sent the
+       slice its apply)
    * - ``0x110 + 0x40*k``
      - WRITES
      - [15:0]
@@ -848,10 +850,21 @@ cycle, in increasing slice order. The slice acts on it as follows.
 
 To move a slice's bias table, software writes CTRL = 0 and applies, waits
 for STATUS.empty, writes BIAS_BASE and CTRL = 1, applies again and waits for
-STATUS.ready. STATUS.empty does not count a write or device read that was
-taken before the disable and still waits in the top's port register. Such a
-request reaches the slice after the new enable and is looked up under the new
-table.
+STATUS.ready. Software may read STATUS at any time after the disable's B, and
+the host and the device cache may go on sending requests to the slice.
+
+The slice's ready falls four core cycles after its apply, and until then the
+top still steers writes and device reads to it. So STATUS.empty reads 0 from
+the APPLY write until 8 core cycles after the apply has reached the slice, by
+which time every request steered to it before its ready fell has entered it
+and is counted. An empty read after the disable therefore means that the
+enable's apply will find the slice empty, and the move always ends with the
+slice ready on its new base.
+
+STATUS.empty does not count a write or device read that was taken at the
+ingress or the device-read port after the slice's ready fell and still waits
+in the top's port register. Such a request reaches the slice after the new
+enable and is looked up under the new table.
 
 
 Concurrent requests

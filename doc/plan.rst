@@ -165,7 +165,12 @@ apply, and the slice still finishes everything it has taken. An enable loads
 the base only while the slice is disabled and empty, and the slice then clears
 both bias ways (256 cycles) before it reports ready, so no entry read under an
 old base survives. The top steers a request only to a slice that reports
-ready. A control reset leaves these copies as they are.
+ready. The slice's ready reaches the steering registers four cycles after its
+apply, so requests can still be steered to a slice just disabled. The top
+therefore reports the slice not empty from the apply request until 8 cycles
+after the apply (``ntw_cfg_apply``), by which time they have entered the
+slice and its own empty flag counts them. A control reset leaves these copies
+as they are.
 
 Special cases
 -------------

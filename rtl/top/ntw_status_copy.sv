@@ -1,11 +1,13 @@
 // Copies of the slice status for the registers, on the core clock. They load
 // on the core edge between control edges, so they are stable at every control
-// edge and the register reads see no race with the slices' own updates.
+// edge and the register reads see no race with the slices' own updates. A
+// slice reads as not empty while an apply to it is on its way.
 module ntw_status_copy (
   input  logic                                     clk,
   input  logic                                     ctl_phase,
   input  logic [ntw_pkg::SLICES-1:0]               sts_ready,
   input  logic [ntw_pkg::SLICES-1:0]               sts_empty,
+  input  logic [ntw_pkg::SLICES-1:0]               apply_busy,
   input  logic [ntw_pkg::SLICES-1:0][15:0]         sts_writes,
   input  logic [ntw_pkg::SLICES-1:0][15:0]         sts_merges,
   input  logic [ntw_pkg::SLICES-1:0][15:0]         sts_flips,
@@ -23,7 +25,7 @@ module ntw_status_copy (
   always_ff @(posedge clk) begin
     if (!ctl_phase) begin
       copy_ready <= sts_ready;
-      copy_empty <= sts_empty;
+      copy_empty <= sts_empty & ~apply_busy;
       copy_writes <= sts_writes;
       copy_merges <= sts_merges;
       copy_flips <= sts_flips;

@@ -226,6 +226,7 @@ module ntw_top (
   logic [SLICES-1:0]                   slice_enable;
   logic [SLICES-1:0][CHANNEL_LINE_WIDTH-1:0] slice_bias_base;
   logic [SLICES-1:0]                   apply_request;
+  logic [SLICES-1:0]                   apply_busy;
   logic                                sensor_enable;
   logic [2:0]                          sensor_select;
   logic                                sensor_en;
@@ -361,6 +362,7 @@ module ntw_top (
     .ctl_phase            (ctl_phase),
     .sts_ready            (sts_ready),
     .sts_empty            (sts_empty),
+    .apply_busy           (apply_busy),
     .sts_writes           (sts_writes),
     .sts_merges           (sts_merges),
     .sts_flips            (sts_flips),
@@ -385,8 +387,18 @@ module ntw_top (
     .slice_bias_base(slice_bias_base),
     .cfg_apply      (cfg_apply),
     .cfg_enable     (cfg_enable),
-    .cfg_bias_base  (cfg_bias_base)
+    .cfg_bias_base  (cfg_bias_base),
+    .apply_busy     (apply_busy)
   );
+
+  // A request steered to a slice after its ready fell must reach the slice's
+  // empty flag while the apply still reads as busy.
+  for (genvar k = 0; k < SLICES; k++) begin : g_apply_check
+    late_request_now : assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+      (slice_ing_valid[k] || slice_drd_valid[k]) && !sts_ready[k] |-> apply_busy[k]);
+    late_request_next : assert property (@(posedge clk_core) disable iff (core_rst_n !== 1'b1)
+      $past((slice_ing_valid[k] || slice_drd_valid[k]) && !sts_ready[k]) |-> apply_busy[k]);
+  end
 
   // Thermal sensor
   ntw_sensor_if u_sensor_if (
