@@ -180,6 +180,26 @@ FLAT_TOP_SDC_func      = $(PROJECT_ROOT)/constraints/ntw_top.sdc
 FLAT_TOP_SDC_shift     = $(PROJECT_ROOT)/constraints/ntw_top_shift.sdc
 FLAT_SLICE_SDC_func    = $(PROJECT_ROOT)/constraints/ntw_slice.sdc
 FLAT_SLICE_SDC_shift   = $(PROJECT_ROOT)/constraints/ntw_slice_shift.sdc
+# Port budgets count from the register nearest each clock's mean arrival. With
+# both netlists read, the slices' registers (nine in ten) are among those, and
+# the register found can lie inside a slice's clock tree (behind a clock gate
+# in slice 7 for run T25) instead of among the top's registers that sign-off
+# chose from. The budgets handed over count from the top register that
+# sign-off took, so with FLAT_FROM=signoff the flat runs read the hand-off SDC
+# of each corner, which names that register, after checking that it was
+# written from the same sign-off run.
+ifeq ($(FLAT_FROM),signoff)
+FLAT_SDC_slow          = $(HANDOFF_DIR)/ntw_top/ntw_top_$(MODE)_slow.sdc
+FLAT_SDC_fast          = $(HANDOFF_DIR)/ntw_top/ntw_top_$(MODE)_fast.sdc
+FLAT_SDC_CHECK         = cmp -s $(HANDOFF_DIR)/ntw_top/ntw_top.v $(FLAT_TOP_RUN)/layout/final.v \
+                         || { echo "flat_timing: the hand-off views are not from $(FLAT_TOP_RUN); run make handoff"; exit 1; }; \
+                         test -s $(FLAT_SDC_slow) && test -s $(FLAT_SDC_fast) \
+                         || { echo "flat_timing: no hand-off SDC of $(MODE)"; exit 1; }
+else
+FLAT_SDC_slow          = $(FLAT_TOP_SDC_$(MODE))
+FLAT_SDC_fast          = $(FLAT_TOP_SDC_$(MODE))
+FLAT_SDC_CHECK         = true
+endif
 FLAT_LEVEL_FIGURES    ?= --top $(CHECKS_LAYOUT_WORK)/top_$(MODE)_setup.figures $(CHECKS_LAYOUT_WORK)/top_$(MODE)_hold.figures \
                          --slice $(CHECKS_LAYOUT_WORK)/slice_$(MODE)_setup.figures $(CHECKS_LAYOUT_WORK)/slice_$(MODE)_hold.figures
 
@@ -195,10 +215,11 @@ flat_run = rm -f $(CHECKS_LAYOUT_WORK)/$(9).figures; \
 flat-timing:
 	@test "$(MODE)" = func || test "$(MODE)" = shift || { echo "MODE is func or shift, not $(MODE)"; exit 1; }
 	mkdir -p $(CHECKS_LAYOUT_WORK)
+	$(FLAT_SDC_CHECK)
 	status=0; \
-	$(call flat_run,$(MODE) flat setup,max,$(CHECKS_FLAT_LIBS_slow),$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),ntw_top,$(FLAT_TOP_SPEF_slow),$(FLAT_SLICE_SPEF_slow),$(FLAT_TOP_SDC_$(MODE)),flat_$(MODE)_setup) \
+	$(call flat_run,$(MODE) flat setup,max,$(CHECKS_FLAT_LIBS_slow),$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),ntw_top,$(FLAT_TOP_SPEF_slow),$(FLAT_SLICE_SPEF_slow),$(FLAT_SDC_slow),flat_$(MODE)_setup) \
 	    || status=1; $(call checks_summary,$(CHECKS_LAYOUT_WORK)/flat_$(MODE)_setup.log,flat_timing $(MODE) flat setup); \
-	$(call flat_run,$(MODE) flat hold,min,$(CHECKS_FLAT_LIBS_fast),$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),ntw_top,$(FLAT_TOP_SPEF_fast),$(FLAT_SLICE_SPEF_fast),$(FLAT_TOP_SDC_$(MODE)),flat_$(MODE)_hold) \
+	$(call flat_run,$(MODE) flat hold,min,$(CHECKS_FLAT_LIBS_fast),$(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST),ntw_top,$(FLAT_TOP_SPEF_fast),$(FLAT_SLICE_SPEF_fast),$(FLAT_SDC_fast),flat_$(MODE)_hold) \
 	    || status=1; $(call checks_summary,$(CHECKS_LAYOUT_WORK)/flat_$(MODE)_hold.log,flat_timing $(MODE) flat hold); \
 	if [ "$(FLAT_FROM)" != signoff ]; then \
 	    $(call flat_run,$(MODE) top setup,max,$(CHECKS_TOP_LIBS_slow),$(FLAT_TOP_NETLIST),ntw_top,$(FLAT_TOP_SPEF_slow),,$(FLAT_TOP_SDC_$(MODE)),top_$(MODE)_setup); \
