@@ -36,16 +36,15 @@ set_false_path -from [get_ports test_mode]
 set_input_delay {*}$core -min -8 [get_ports -filter "direction == input" {ing_* cpl_* pt_in_* drd_* inv_* scan_in*}]
 set_input_delay {*}$ctrl -min -8 $control_inputs
 
-# Output margin for flat timing
-# Flat timing counts the port budgets from the register nearest the mean clock
-# arrival over both levels, which lies in a slice, and shares only the clock
-# root with the top's output registers; the top's own timing counts them from
-# one of its own registers, with more of the tree in common. On the same
-# routed top the east pass-through stage's output pt_out_data[439] read +9.0 ps
-# in the top's own timing and -21.6 ps flat (run T17), a difference of 30.6 ps
-# that comes from clock reconvergence pessimism alone. Layout times the top's
-# core-clock outputs with 32 ps more external delay, so that repair leaves it;
-# sign-off and the hand-off keep the specification's budgets.
+# Output margin
+# Layout times the top's core-clock outputs with 32 ps more external delay;
+# sign-off and the hand-off keep the specification's budgets. The margin was
+# set when flat timing counted the budgets from a register inside a slice,
+# which shares only the clock root with the top's output registers: on the
+# same routed top the east pass-through stage's output pt_out_data[439] read
+# +9.0 ps in the top's own timing and -21.6 ps flat (run T17). Flat timing now
+# counts them from sign-off's top register, so the margin is no longer needed.
+# It stays until the top is laid out again, since run T26 was laid out with it.
 set flat_output_margin 32
 set_output_delay {*}$core -max [expr {0.40 * $core_period + $flat_output_margin}] $controller_outputs
 set_output_delay {*}$core -max [expr {0.35 * $core_period + $flat_output_margin}] $memory_outputs
