@@ -92,7 +92,7 @@
       "+test=reset_core",
       "+test=reset_ctrl",
       "+test=reset_sens,sensor_select",
-      "+test=registers",
+      "+test=registers,table_move",
       "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"

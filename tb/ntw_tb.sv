@@ -341,6 +341,11 @@ module ntw_tb;
   longint read_done_cycle[logic [7:0]];
   bit read_issue_uncached[logic [7:0]];
 
+  // Table move, from its enable's apply to the end of its trial
+  int move_slice = -1;
+  logic [36:0] move_old_line;
+  string move_trial = "";
+
   // BIAS_BASE_HI is written only when it differs from what we wrote last
   logic [4:0] base_high_written[SLICES];
 
@@ -694,6 +699,9 @@ module ntw_tb;
           end
           if (trace)
             $display("%0d slice %0d read %h id %0d user %h", cycle, slice, mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]);
+          if (slice == move_slice && mc_rd_id[slice] == REFILL_ID && mc_rd_addr[slice] == move_old_line)
+            fail($sformatf("table move, %s: refill from the old table after the enable's apply, so the apply was ignored or kept the old base",
+                           move_trial));
           model.memory_read(slice, mc_rd_addr[slice], mc_rd_id[slice], mc_rd_user[slice]);
           if (mc_rd_id[slice] == REFILL_ID)
             refills_seen[{3'(slice), mc_rd_addr[slice]}] = cycle;
@@ -891,13 +899,16 @@ module ntw_tb;
     axi_write_busy = !response_done && !axi_abort;
   endtask
 
-  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+  // A caller that is just past a control edge, such as a write that has taken
+  // its response, may present the address at that edge (at_once).
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input bit at_once = 1'b0);
     int response_delay = random.chance(30) ? random.range(1, 3) : 0;
     bit address_done = 1'b0;
     bit response_done = 1'b0;
     int edges = 0;
     axi_read_busy = 1'b1;
-    wait_control_edge();
+    if (!at_once)
+      wait_control_edge();
     drive_point();
     ctl_araddr = address;
     ctl_arvalid = 1'b1;
@@ -2452,10 +2463,174 @@ module ntw_tb;
     end
   endtask
 
+  // Bias table moves
+  // The bound on STATUS.ready counts from the handshake of the enable's APPLY
+  // write. Beyond the 256 cycles of clearing it allows 64 core cycles for the
+  // apply to reach the slice and for the ready to reach the STATUS copy, for
+  // which no figure is specified; a read that starts later must see it.
+  localparam int CLEAR_CYCLES = 256;
+  localparam int APPLY_MARGIN = 64;
+  localparam int EMPTY_LIMIT = 1500;
+  localparam int MOVE_OFFSETS = 21;
+
+  longint apply_taken_cycle = -1;
+  longint move_request_cycle = -1;
+  bit move_is_read = 1'b0;
+  logic [15:0] move_tag;
+  logic [7:0] move_device_id;
+
+  always @(posedge clk_core) begin
+    if (ctl_phase === 1'b1 && ctl_awvalid && ctl_awready && ctl_awaddr == REG_APPLY)
+      apply_taken_cycle = cycle;
+    if (!move_is_read && ing_valid && ing_ready && ing_tag == move_tag)
+      move_request_cycle = cycle;
+    if (move_is_read && drd_valid && drd_ready && drd_id == move_device_id)
+      move_request_cycle = cycle;
+  end
+
+  task automatic wait_move_done(string what, int limit);
+    longint start = cycle;
+    while (write_queue.size() != 0 || read_queue.size() != 0 || ing_valid || drd_valid || !model.quiet()) begin
+      @(posedge clk_core);
+      if (cycle - start > limit)
+        fail($sformatf("table move, %s: traffic not finished within %0d cycles (%s)", what, limit, model.pending_summary()));
+    end
+  endtask
+
+  // One move of a slice's bias table between its two bases, as software does
+  // it. A write or device read to an uncached block of the slice is taken at
+  // its port a given number of cycles from the disable's APPLY handshake, and
+  // the first STATUS read is presented with that write's response or one
+  // control cycle later.
+  task automatic table_move_trial(int trial, output longint ready_cycles);
+    int slice = (trial + trial / 2) % SLICES;
+    bit read_kind = trial % 2;
+    int offset = -4 + (trial / 2) % MOVE_OFFSETS;
+    bit early_read = (((trial / 2) % MOVE_OFFSETS + trial + trial / (2 * MOVE_OFFSETS)) % 2) == 0;
+    logic [25:0] block = {18'(12'h100 + trial), 8'h4D};
+    logic [25:0] check_block = {18'(12'h100 + trial), 8'h6E};
+    logic [45:6] address = make_address(3'(slice), block, 5'(trial % 32), 6'(trial % 64));
+    logic [36:0] old_base = configured_base[slice];
+    logic [36:0] second = first_base(slice) + SECOND_TABLE_OFFSET;
+    logic [36:0] target = (old_base == second) ? first_base(slice) : second;
+    logic [39:0] new_line;
+    logic [31:0] status;
+    logic [31:0] first_status;
+    longint planned;
+    longint disable_cycle;
+    longint enable_cycle;
+    longint start;
+    string kind = "host write";
+    string name;
+    if (read_kind)
+      kind = "device read";
+    name = $sformatf("trial %0d, %s at offset %0d, slice %0d", trial, kind, offset, slice);
+    if (early_read)
+      name = {name, ", STATUS read with the response"};
+
+    // Disable, with the request planned around the apply's handshake
+    axi_write(slice_register(slice, REG_CTRL), 32'h0);
+    move_request_cycle = -1;
+    move_is_read = read_kind;
+    wait_control_edge();
+    planned = cycle + 6;
+    if (read_kind) begin
+      move_device_id = send_read(address, planned + offset - 1);
+    end else begin
+      send_write(address, planned + offset - 1);
+      move_tag = last_tag;
+    end
+    wait_control_edge();
+    axi_plain = 1'b1;
+    apply_slices(8'(1 << slice));
+    axi_plain = 1'b0;
+    disable_cycle = apply_taken_cycle;
+    model.apply(slice, 1'b0, '0, 1'b0);
+    if (disable_cycle != planned)
+      fail($sformatf("table move, %s: APPLY taken in cycle %0d, planned for %0d", name, disable_cycle, planned));
+
+    // Empty, polled from the apply's response on
+    start = cycle;
+    axi_read(slice_register(slice, REG_STATUS), first_status, early_read);
+    status = first_status;
+    while (!status[1]) begin
+      if (cycle - start > EMPTY_LIMIT)
+        fail($sformatf("table move, %s: STATUS %h, not empty %0d cycles after the disable", name, status, EMPTY_LIMIT));
+      axi_read(slice_register(slice, REG_STATUS), status);
+    end
+
+    // New base and enable
+    program_slice(slice, 1'b1, target);
+    apply_slices(8'(1 << slice));
+    enable_cycle = apply_taken_cycle;
+    model.apply(slice, 1'b1, target, 1'b1);
+    configured_base[slice] = target;
+    move_trial = name;
+    move_old_line = old_base + 37'(block >> 3);
+    move_slice = slice;
+
+    // Ready after the clearing, within the bound
+    forever begin
+      longint read_start = cycle;
+      axi_read(slice_register(slice, REG_STATUS), status);
+      if (status[0])
+        break;
+      if (read_start >= enable_cycle + CLEAR_CYCLES + APPLY_MARGIN)
+        fail($sformatf("table move, %s: STATUS %h, slice not ready %0d cycles after the enable's apply (first STATUS after the disable %h, request taken at offset %0d)",
+                       name, status, read_start - enable_cycle, first_status, move_request_cycle - disable_cycle));
+    end
+    ready_cycles = cycle - enable_cycle;
+    if (ready_cycles < CLEAR_CYCLES)
+      fail($sformatf("table move, %s: slice ready %0d cycles after the enable's apply, before its bias ways could be cleared", name, ready_cycles));
+
+    // The request finishes, and was taken when planned
+    wait_move_done(name, 1000);
+    if (move_request_cycle < 0 || move_request_cycle - disable_cycle != offset)
+      fail($sformatf("table move, %s: request taken at offset %0d", name, move_request_cycle - disable_cycle));
+
+    // A block first used after the move is read from the new table
+    if (read_kind)
+      void'(send_read(make_address(3'(slice), check_block, 5'd0, 6'd0)));
+    else
+      send_write(make_address(3'(slice), check_block, 5'd0, 6'd0));
+    wait_move_done($sformatf("%s, next %s", name, kind), 1000);
+    new_line = {3'(slice), target + 37'(check_block >> 3)};
+    if (!refills_seen.exists(new_line) || refills_seen[new_line] < enable_cycle)
+      fail($sformatf("table move, %s: block %h not read from the new table at %h", name, check_block, target));
+    move_slice = -1;
+    if (trace)
+      $display("%0d %s: first STATUS %h, ready %0d cycles after the enable's apply", cycle, name, first_status, ready_cycles);
+  endtask
+
+  // Trials sweep the offsets from -4 to 16 with writes and reads in turn and
+  // the slice changing every trial. The first 42 take each offset and kind
+  // once, and each offset with both times of the first STATUS read.
+  task automatic test_table_move();
+    int trials = 2 * MOVE_OFFSETS;
+    int first = 0;
+    longint ready_cycles;
+    longint slowest = 0;
+    void'($value$plusargs("move_trials=%d", trials));
+    void'($value$plusargs("move_first=%d", first));
+    if (!test_started)
+      start_test();
+    watchdog_cycles = cycle + 4000 + 1200 * trials;
+    for (int slice = 0; slice < SLICES; slice++)
+      refill_latency[slice] = 60;
+    for (int trial = first; trial < first + trials; trial++) begin
+      table_move_trial(trial, ready_cycles);
+      if (ready_cycles > slowest)
+        slowest = ready_cycles;
+    end
+    for (int slice = 0; slice < SLICES; slice++)
+      refill_latency[slice] = 0;
+    $display("table moves: %0d trials, STATUS.ready read at most %0d cycles after the enable's apply", trials, slowest);
+  endtask
+
   // Main
   // A run may name several tests, separated by commas. Each one after the
   // first goes on from where the one before ended, without a reset, which
-  // only sensor_select is written for.
+  // only sensor_select and table_move are written for.
   initial begin
     string message;
     string names;
@@ -2508,6 +2683,7 @@ module ntw_tb;
       "registers": test_registers();
       "sensor_select": test_sensor_select();
       "random": test_random();
+      "table_move": test_table_move();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
