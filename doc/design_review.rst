@@ -16,8 +16,9 @@ plan sections that changed with them (slice outline, spine and pass-through,
 clock trees, scan, power), checked the same way against the requirements
 alone. Rows RB-1 to RB-3 are what the release's rebuild from an empty build
 folder showed (runs S21 to T24), and row SC-1 a fault of the sensor enable's
-crossing that a simulation of a select change showed after that release. No
-requirement was eased.
+crossing that a simulation of a select change showed after that release. Row
+TM-1 is a fault of the bias-table move that a reading of the RTL showed and a
+simulation of the documented sequence confirmed. No requirement was eased.
 
 Severity is high for a fault that corrupts data or coherence or misses a
 requirement outright, and medium for one that takes away margin or gives a
@@ -434,3 +435,18 @@ wrong figure.
        enable write until the sensor side has taken the new select
        (*Interface*, section "Sensor").
      - ``test=sensor_select``, sign-off's ``crossings`` check (run T25)
+   * - TM-1
+     - Slice 4 is disabled for a bias-table move while the host writes to
+       it. A write steered to the slice in the cycles before its ready fell
+       reaches the slice's input register after a STATUS read has already
+       shown empty = 1, so software writes the new base and the enable, and
+       the enable's apply finds the slice not empty. The slice ignores it and
+       stays disabled for good, and every later request to it waits in the
+       top's port register.
+     - high
+     - The top reports STATUS.empty = 0 from the APPLY write until 8 core
+       cycles after the slice's apply, by which time every request steered
+       before the ready fell is inside the slice (*Interface*, section
+       "Applying a configuration"). Assertions in ``ntw_top`` check that a
+       request steered after the ready fell lies inside that window.
+     - ``test=table_move``

@@ -1272,6 +1272,13 @@ this specification and runs the following tests.
        to back, at 16 sensor clock phases and from a running or a stopped
        sensor, with every arrival after the change held to the new select
        (run after ``test=reset_sens`` in one simulation)
+   * - ``test=table_move``
+     - the documented bias-table move of every slice in turn, with STATUS
+       read from the disable's B on and a host write or a device read to an
+       uncached block taken in each cycle from 4 before to 16 after the
+       disable's APPLY write, STATUS.ready held to 256 to 320 cycles after
+       the enable's APPLY and later blocks read from the new base (run after
+       ``test=registers`` in one simulation)
    * - ``test=random``
      - random traffic against the reference model
 
