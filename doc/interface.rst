@@ -1010,7 +1010,8 @@ registers may not yet be known.
        sensor cycles later.
      - The control port takes accesses again. Status fields show the slices
        at the next ``clk_ctrl`` edge. Codes that arrived during the reset are
-       not taken.
+       not taken, except one in its last two ``clk_ctrl`` cycles, which may
+       show as an arrival.
    * - sensor
      - The sensor interface resets. ``en`` and ``sel`` at the sensor are 0 and
        the held code is cleared. SENS_CTRL keeps its value. Whatever
