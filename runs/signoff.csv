@@ -17,16 +17,16 @@ ntw_top,bench_ingress_lines_per_kcycle,1000
 ntw_top,bench_passthrough_cycles,3
 ntw_top,bench_rotate2_lines_per_kcycle,1000
 ntw_top,bench_rotate4_lines_per_kcycle,1000
-ntw_top,cell_area_um2,7302.99
+ntw_top,cell_area_um2,7365.48
 ntw_top,core_area_um2,196569
 ntw_top,die_area_um2,196569
 ntw_top,excepted_endpoints,164
 ntw_top,exceptions,15
-ntw_top,hold_slack_ns,0.004264
+ntw_top,hold_slack_ns,0.007251
 ntw_top,max_delays_ns,3.3019
 ntw_top,period_ns,0.9434
-ntw_top,power_mw,506.128
-ntw_top,setup_slack_ns,-0.028455
-ntw_top,synth_cells,22087
-ntw_top,timed_endpoints,51564
-ntw_top,wire_length_um,1.79094e+06
+ntw_top,power_mw,504.809
+ntw_top,setup_slack_ns,-0.024158
+ntw_top,synth_cells,22334
+ntw_top,timed_endpoints,51692
+ntw_top,wire_length_um,1.77626e+06
