@@ -188,13 +188,16 @@ FLAT_SLICE_SDC_shift   = $(PROJECT_ROOT)/constraints/ntw_slice_shift.sdc
 # sign-off took, so with FLAT_FROM=signoff the flat runs read the hand-off SDC
 # of each corner, which names that register, after checking that it was
 # written from the same sign-off run.
+# The check that the hand-off SDC comes from the top's run: the top netlist of that run, and the run.
+HANDOFF_DIR ?= $(PROJECT_ROOT)/build/handoff
+flat_sdc_check = cmp -s $(HANDOFF_DIR)/ntw_top/ntw_top.v $(1) \
+                 || { echo "flat_timing: the hand-off views are not from $(2); run make handoff"; exit 1; }; \
+                 test -s $(FLAT_SDC_slow) && test -s $(FLAT_SDC_fast) \
+                 || { echo "flat_timing: no hand-off SDC of $(MODE)"; exit 1; }
 ifeq ($(FLAT_FROM),signoff)
 FLAT_SDC_slow          = $(HANDOFF_DIR)/ntw_top/ntw_top_$(MODE)_slow.sdc
 FLAT_SDC_fast          = $(HANDOFF_DIR)/ntw_top/ntw_top_$(MODE)_fast.sdc
-FLAT_SDC_CHECK         = cmp -s $(HANDOFF_DIR)/ntw_top/ntw_top.v $(FLAT_TOP_RUN)/layout/final.v \
-                         || { echo "flat_timing: the hand-off views are not from $(FLAT_TOP_RUN); run make handoff"; exit 1; }; \
-                         test -s $(FLAT_SDC_slow) && test -s $(FLAT_SDC_fast) \
-                         || { echo "flat_timing: no hand-off SDC of $(MODE)"; exit 1; }
+FLAT_SDC_CHECK         = $(call flat_sdc_check,$(FLAT_TOP_RUN)/layout/final.v,$(FLAT_TOP_RUN))
 else
 FLAT_SDC_slow          = $(FLAT_TOP_SDC_$(MODE))
 FLAT_SDC_fast          = $(FLAT_TOP_SDC_$(MODE))
@@ -235,7 +238,8 @@ flat-timing:
 	exit $$status
 
 # A copy of the functional SDC with the shorter period of tests/cases must fail setup, worse than
-# the SDC as written.
+# the SDC as written. On sign-off's runs, the check of the hand-off SDC's origin must also refuse a
+# top netlist with one cell changed.
 FLAT_TIGHT_CASE   = flat_timing_tight_period.patch
 FLAT_TIGHT_PERIOD = $(shell sed -n 's/^+set core_period \([0-9.]*\)$$/\1/p' $(PROJECT_ROOT)/tests/cases/$(FLAT_TIGHT_CASE))
 
@@ -250,6 +254,10 @@ flat-timing-broken:
 	awk 'FNR == 1 {file++} $$1 == "worst" {worst[file] = $$2} END {exit !(worst[2] < worst[1])}' \
 	    $(CHECKS_LAYOUT_BROKEN)/flat_as_written.figures $(CHECKS_LAYOUT_BROKEN)/flat_tight.figures
 	echo "flat_tight: worst setup slack $$(awk '$$1 == "worst" {print $$2}' $(CHECKS_LAYOUT_BROKEN)/flat_tight.figures) ps at $(FLAT_TIGHT_PERIOD) ps, against $$(awk '$$1 == "worst" {print $$2}' $(CHECKS_LAYOUT_BROKEN)/flat_as_written.figures) ps as written"
+ifeq ($(FLAT_FROM),signoff)
+	$(call checks_plant,flat_timing_other_run.py,$(FLAT_TOP_RUN)/layout/final.v,$(CHECKS_LAYOUT_BROKEN)/flat_other_run.v)
+	$(call checks_expect_fault,flat_sdc_origin,( $(call flat_sdc_check,$(CHECKS_LAYOUT_BROKEN)/flat_other_run.v,another run) ),hand-off views are not from another run)
+endif
 
 # Netlists and estimated parasitics of databases before routing, for FLAT_FROM=estimate
 FLAT_ESTIMATE_SLICE_DATABASE ?= $(SLICE_RESULTS)/4_1_cts.odb
