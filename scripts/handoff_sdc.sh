@@ -50,7 +50,18 @@ check() {
         grep -v '^HANDOFF SDC' "$work/$label.messages" | head -5
         return 1
     fi
-    diff "$work/$label.read_back.sdc" "$effective" > "$work/$label.diff" || { head -5 "$work/$label.diff"; return 1; }
+    # OpenSTA writes the constraints in a fixed order of kinds, but the derates of
+    # several library cells in the order of an unordered table, which differs from
+    # one session to the next. The two files must hold the same lines, each as
+    # often; the line order is compared only where it is not that table's.
+    sort "$work/$label.read_back.sdc" > "$work/$label.read_back.sorted"
+    sort "$effective" > "$work/$label.effective.sorted"
+    diff "$work/$label.read_back.sorted" "$work/$label.effective.sorted" > "$work/$label.diff" \
+        || { head -5 "$work/$label.diff"; return 1; }
+    grep -v '^set_timing_derate .*\[get_lib_cells ' "$work/$label.read_back.sdc" > "$work/$label.read_back.ordered"
+    grep -v '^set_timing_derate .*\[get_lib_cells ' "$effective" > "$work/$label.effective.ordered"
+    diff "$work/$label.read_back.ordered" "$work/$label.effective.ordered" > "$work/$label.diff" \
+        || { head -5 "$work/$label.diff"; return 1; }
 }
 
 check "$out_dir/$name.sdc" "$name" || { echo "handoff_sdc: $name does not read as sign-off read its mode SDC"; exit 1; }
