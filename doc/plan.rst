@@ -683,8 +683,8 @@ the target, in steps of 2 to 5 ps instead of one buffer's 16 ps. A target at
 or a fixed step after the latest pin did not carry from one tree to the next:
 it left the slices' registers 20 ps before the top's in run T16 and 36 ps
 after them in run T19; with the target from the mean they are 3.9 ps after
-(run T20), 3.8 ps before (run T24, flat timing) and 6.0 ps before (run T25,
-flat timing). The aim decides the hold
+(run T20), 3.8 ps before (run T24, flat timing), 6.0 ps before (run T25,
+flat timing) and 21.9 ps before (run T26, flat timing). The aim decides the hold
 window of the memory controllers' write readys, which run from the top's pins
 straight into the slices: aimed 18 ps later (325 ps, run T23), the top padded
 them with up to 158 ps of delay cells and missed setup by 48 ps. The slice's

@@ -490,3 +490,13 @@ A dash means the stage does not give the figure.
      - 2,959
      - 0
      - 634.176 x 309.96 um
+   * - `T26 <t26_table_move.rst>`__
+     - 81ef831
+     - top
+     - apply busy window for the bias-table move; ECO on S22 (rebuilt, equal figures); whole sign-off OPEN: setup -24.2 ps on 205 inputs, routing open (3,888 markers); flat func setup -24.5 ps, hold +6.6 ps (sign-off's parasitics, hand-off budgets)
+     - -7.44 (ECO, with output margin)
+     - -11.9 (ECO)
+     - +3.04 (ECO)
+     - 6,887
+     - 0
+     - 634.176 x 309.96 um
